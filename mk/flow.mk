@@ -5,9 +5,13 @@
 # reruns when an input's content changes and never for a newer date alone.
 
 FLOW_DIR := $(BUILD)/flow
+export FLOW_BUILD := $(FLOW_DIR)
 FLOW_TOP := pds_slice
 FLOW_SCRIPTS := flow/pds_slice
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# The stages key on the library files that they use. The picture and
+# congestion procedures serve reports only.
+FLOW_LIB := $(addprefix flow/lib/,netlist.tcl padding.tcl pins.tcl stage.tcl)
 FLOW_SETUP := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_LIB)
 FLOW_SDC := constraints/pds_slice.func.sdc
 OPENROAD ?= openroad
@@ -61,8 +65,12 @@ $(FLOW_DIR)/pdn/key: $(FLOW_DIR)/floorplan/$(FLOW_TOP).odb FORCE
 $(FLOW_DIR)/pdn/$(FLOW_TOP).odb: $(FLOW_DIR)/pdn/key
 	$(call flow_run,pdn,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/pdn.tcl)
 
+# CI places without timing to stay near its time budget
+FLOW_PLACE_TIMING ?= 1
+export FLOW_PLACE_TIMING
+
 $(FLOW_DIR)/place/key: $(FLOW_DIR)/pdn/$(FLOW_TOP).odb FORCE
-	$(call flow_key,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SDC) $(FLOW_SETUP))
+	$(call flow_key,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SDC) $(FLOW_SETUP),&& echo timing $(FLOW_PLACE_TIMING))
 
 $(FLOW_DIR)/place/$(FLOW_TOP).odb: $(FLOW_DIR)/place/key
 	$(call flow_run,place,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/place.tcl)
@@ -73,11 +81,18 @@ $(FLOW_DIR)/place/$(FLOW_TOP).png: $(FLOW_DIR)/place/$(FLOW_TOP).odb
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash $(@D)/picture.tcl > $(@D)/picture.log 2>&1
 	@test -s $@ || { cat $(@D)/picture.log; echo "flow: no picture"; exit 1; }
 
+# Global-route congestion of the placed database, routes not kept
+$(FLOW_DIR)/place/congestion.log: $(FLOW_DIR)/place/$(FLOW_TOP).odb
+	@echo 'source $(FLOW_SCRIPTS)/setup.tcl; foreach file [lsort [glob flow/lib/*.tcl]] {source $$file}; \
+		report_congestion place' > $(@D)/congestion.tcl
+	$(call flow_run,congestion,$(OPENROAD) -no_init -exit $(@D)/congestion.tcl)
+
 synth: $(FLOW_DIR)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(FLOW_TOP).odb
 place: $(FLOW_DIR)/place/$(FLOW_TOP).odb
 place-picture: $(FLOW_DIR)/place/$(FLOW_TOP).png
+place-congestion: $(FLOW_DIR)/place/congestion.log
 
 # Own checks on the placed database and the flow's settings
 FLOW_CHECKS := floorplan slvt padding reserved_tracks
@@ -95,8 +110,9 @@ checks-place: $(FLOW_DIR)/place/$(FLOW_TOP).odb
 	done; \
 	exit $$failed
 
-flow-ci: place checks-place
+flow-ci:
+	@$(MAKE) --no-print-directory place checks-place FLOW_PLACE_TIMING=0
 
 FORCE:
 
-.PHONY: synth floorplan pdn place place-picture checks-place flow-ci FORCE
+.PHONY: synth floorplan pdn place place-picture place-congestion checks-place flow-ci FORCE

@@ -1,4 +1,4 @@
-# Floorplan of pds_slice: outline, macros, fences, pins, taps, reserved tracks
+# Floorplan of pds_slice
 source flow/pds_slice/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
@@ -19,14 +19,12 @@ swap_scan_flops
 # Macros by master and instance path
 set stores {}
 set tables {}
-set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ni $macro_masters} {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
-  set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[regexp {^u_(bin|dose)_store(\d)/} $name -> kind index]} {
     dict set stores $kind$index $inst
   } elseif {[regexp {^(?:u_lane(\d+)|g_lane\[(\d+)\]\.u_lane)/u_table_([xy])/} $name -> plain generated axis]} {

@@ -1,4 +1,4 @@
-# Power grid of pds_slice: M1/M2 rails, M9 and M8 straps, via stacks
+# Power grid of pds_slice
 source flow/pds_slice/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
@@ -38,7 +38,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # M8 straps run over the macro rows only, where no rail lies beneath them,
 # and tie the M9 straps together across each macro. Over rows they would
 # block every rail stack under them. The macros' M4 supply pins get stacks
-# to the M9 straps, like the rails.
+# to the M9 straps, like the rails. Cuts between M8 and M9 stand 0.114 um
+# apart, because closer ones fail sign-off's GDS check.
 define_pdn_grid -name sram -macro -cells $macro_masters -halo [concat $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $m8_offset
@@ -48,3 +49,33 @@ add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 pdngen -failed_via_report $build_dir/pdn/failed_vias.rpt
 
 save_stage pdn
+
+# IR feed points
+# The chip feeds each supply from bumps on a 50 um grid, VDD and VSS offset
+# by half a pitch in x, each over a 16 um pad. Every M9 strap of the net
+# under a pad gets a point at the bump's height. The list goes to the
+# sign-off configuration as power.sources.
+set die [$block getDieArea]
+set handle [open $build_dir/pdn/power_sources.toml w]
+foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  set points {}
+  for {set y [expr {$bump_pitch / 2}]} {$y < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+    for {set x [expr {$bump_pitch / 2 + $shift}]} {$x < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
+      foreach strap [lsort -real -unique $straps] {
+        if {abs($strap - $x) <= $bump_pad / 2} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+        }
+      }
+    }
+  }
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+}
+close $handle

@@ -24,11 +24,17 @@ place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:*
 step_done scan_and_pins
 
 # Timing-driven global placement
-# Its repairs are virtual, only to weight the critical nets. Keeping them
-# made the placer rebuffer every net, which took half an hour here, and
-# repair follows anyway.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
-step_done global_placement_timing
+# The critical nets are weighted once, at 30% overflow, because each
+# weighting rebuffers every net and takes about half an hour at this size.
+# CI places without timing (FLOW_PLACE_TIMING=0), and its checks do not
+# depend on it.
+if {$place_timing_driven} {
+  global_placement -timing_driven -timing_driven_net_reweight_overflow $place_reweight_overflow \
+    -density $place_density
+} else {
+  global_placement -density $place_density
+}
+step_done global_placement
 
 # Electrical repair
 estimate_parasitics -placement

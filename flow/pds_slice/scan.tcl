@@ -1,4 +1,4 @@
-# Scan insertion by odb: flop swap after linking, chains after global placement
+# Scan insertion by odb
 #
 # The flow's scan_replace does not work on ASAP7, whose scan flops have
 # other pins than the plain ones, so both steps are done here. SDFH has only

@@ -85,10 +85,17 @@ set m7_track_offset 0.016
 set m7_track_pitch 0.064
 set m7_reserved_every 4
 
-# Placement
-set padding_pin_count 5
-set padding_sites 1
-set place_density 0.60
+# Power grid
+# Each M9 strap is narrow enough for a single-cut via stack between two
+# reserved M7 tracks.
+set m9_width 0.096
+set m9_group 2
+set m9_pitch 5.12
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset 2.0
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # Scan
 set core_chains 8
@@ -98,14 +105,12 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_leaf_loads 32
 set scan_branch_loads 16
 
-# Power grid
-# M9 straps are as narrow as a single-cut stack needs (see pdn.tcl)
-set m9_width 0.096
-set m9_group 2
-set m9_pitch 5.12
-set m8_width 1.6
-set m8_pitch 10.8
-set m8_offset 2.0
-
-# Repair at placement uses LVT alone, so that VT swaps stay for timing repair
+# Placement
+# Repair at placement uses LVT alone, so that VT swaps are left to timing
+# repair.
+set padding_pin_count 5
+set padding_sites 1
+set place_density 0.60
+set place_timing_driven [expr {[info exists ::env(FLOW_PLACE_TIMING)] ? $::env(FLOW_PLACE_TIMING) : 1}]
+set place_reweight_overflow {30}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}
