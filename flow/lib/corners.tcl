@@ -1,0 +1,117 @@
+# Two-corner sessions for the clock tree and later stages
+
+proc open_stage_corners {stage} {
+  global build_dir design slow_libs fast_libs threads platform
+  set_thread_count $threads
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $build_dir/$stage/$design.odb
+}
+
+# Macro clock pins, by instance, with the net each one is on
+proc macro_clock_pins {} {
+  global macro_masters
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch $macro_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend pins [list $iterm [$iterm getNet]]
+  }
+  return $pins
+}
+
+# The leaf clock net whose driver lies nearest to a pin, among the nets
+# that a clock buffer drives on the given root's tree, clock gates not
+# passed
+proc nearest_leaf_net {root_net iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance -1
+  foreach net [clock_tree_nets $root_net] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$flops == 0} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Every net below a clock root, through buffers and inverters. Clock gates
+# start trees of their own.
+proc clock_tree_nets {root_net} {
+  set nets {}
+  set todo [list $root_net]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {![string match BUF* $name] && ![string match INV* $name]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A macro clock pin on a buffer of its own, beside the pin, driven from the
+# net that feeds the nearest register leaf buffer. The macro then sits one
+# buffer below the same branch as the flops around it.
+proc hang_macro_clock {iterm root_net master index} {
+  set block [ord::get_db_block]
+  set leaf [nearest_leaf_net $root_net $iterm]
+  if {$leaf eq ""} {
+    $iterm connect $root_net
+    return $root_net
+  }
+  set leaf_buffer [[net_driver $leaf] getInst]
+  set branch [[lindex [input_iterms $leaf_buffer] 0] getNet]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}

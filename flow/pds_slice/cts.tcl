@@ -1,0 +1,85 @@
+# Clock trees of pds_slice, then setup and hold repair with propagated clocks
+source flow/pds_slice/setup.tcl
+source flow/pds_slice/setup_layout.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+open_stage_corners place
+step_done open
+set out_dir $build_dir/cts
+file mkdir $out_dir
+
+read_sdc constraints/pds_slice.func.sdc
+set_wire_estimates
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# SRAMs off the tree
+# The tree builder puts the macro clock pins on a tree of their own, which
+# arrives well before the flops. They are taken off here and hung on the
+# register tree of their own clock after the tree is built, each on its own
+# buffer beside the nearest leaf buffer.
+set macro_pins [macro_clock_pins]
+foreach pin $macro_pins {
+  lassign $pin iterm net
+  puts "cts: [[$iterm getInst] getName]/clk on [$net getName]"
+  $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+step_done clock_tree_synthesis
+
+# SRAMs on the register tree
+set index 0
+foreach pin $macro_pins {
+  lassign $pin iterm net
+  set leaf [hang_macro_clock $iterm $net $macro_clock_buffer $index]
+  puts "cts: [[$iterm getInst] getName]/clk to [$leaf getName]"
+  incr index
+}
+
+# Propagated clocks
+# Reading the SDC again puts the port budgets on the tree's mean arrival.
+# The scan enable is left free, so that shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc constraints/pds_slice.func.sdc
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out_dir/skew_before_repair.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+step_done legalize_tree
+
+# Timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+step_done repair_setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+step_done repair_hold
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+step_done detailed_placement
+
+save_stage cts
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out_dir/skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_design_area > $out_dir/area.rpt
+set handle [open $out_dir/summary.rpt w]
+puts $handle "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $handle "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $handle "hold_ps [format %.1f [sta::worst_slack -min]]"
+close $handle
+report_tns
+report_wns
+report_worst_slack -min

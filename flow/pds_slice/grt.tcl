@@ -1,0 +1,66 @@
+# Global routing of pds_slice, with repair on its parasitics
+source flow/pds_slice/setup.tcl
+source flow/pds_slice/setup_layout.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+open_stage_corners cts
+step_done open
+set out_dir $build_dir/grt
+file mkdir $out_dir
+
+set ::clock_tree_built 1
+read_sdc constraints/pds_slice.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_wire_estimates
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# Layers
+# M1 carries pins only. Trunks stay on M6 and M7, and leaves use the
+# signal layers.
+set route_layers M2-[lindex $signal_layers end]
+set_routing_layers -signal $route_layers -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+step_done global_route
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
+step_done repair_design
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+step_done repair_timing
+
+save_stage grt
+
+# Reports
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $out_dir/skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_design_area > $out_dir/area.rpt
+set handle [open $out_dir/summary.rpt w]
+puts $handle "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $handle "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $handle "hold_ps [format %.1f [sta::worst_slack -min]]"
+close $handle
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,32 @@
+# Detailed routing of pds_slice
+source flow/pds_slice/setup.tcl
+source flow/pds_slice/setup_layout.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+open_stage grt
+step_done open
+set out_dir $build_dir/route
+file mkdir $out_dir
+
+# Fill before routing
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are filled first and the router works around them.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+step_done fill
+
+set route_top [lindex $signal_layers end]
+detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top \
+  -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+step_done detailed_route
+
+check_antennas -report_file $out_dir/antennas.rpt
+if {![design_is_routed]} {
+  error "route: nets left unrouted"
+}
+report_design_area
+
+save_stage route
