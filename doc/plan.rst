@@ -457,6 +457,18 @@ starting utilization counts that padding as cell area.
 
 Clock trunks above the leaf clusters route on M6 and M7 only. The macros'
 clock pins are leaves of the register tree, not a separate macro tree.
+The tree builder would put them on a tree of their own, which arrived up to
+120 ps away from the flops in run 008, so they are taken off before the
+tree is built. Each then gets its own BUFx8 beside its clock pin, driven by
+the branch that feeds the nearest register leaf buffer of the same clock
+gate. Leaf clusters hold at most 16 sinks within 20 um, which keeps the
+stripe stages, spread along a 20 um band across the whole die, within a few
+picoseconds of each other.
+
+For the IR analysis the chip feeds each supply from bumps on a 50 um grid,
+VDD and VSS offset by half a pitch in x, each bump over a 16 um pad. Every
+M9 strap of the net under a pad is a feed point at the bump's height. Each
+macro is assumed to draw 4 mW, an estimate, as the limits state.
 
 Timing budget
 -------------

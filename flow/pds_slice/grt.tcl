@@ -16,6 +16,17 @@ set_wire_estimates
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 set_dont_use [get_lib_cells $repair_dont_use]
 
+# Tie cells
+# Synthesis keeps the hierarchy, so constants passed between modules stay as
+# tie nets, one of them with 1,043 loads and a 4 ns slew. Each load gets a
+# tie cell of its own beside it.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+detailed_placement
+step_done tie_fanout
+
 # Layers
 # M1 carries pins only. Trunks stay on M6 and M7, and leaves use the
 # signal layers.

@@ -17,6 +17,9 @@ global_connect
 check_placement -verbose
 step_done fill
 
+# Detailed routing is most of the run, so it gets more threads than the
+# other stages. The count is fixed, because the result depends on it.
+set_thread_count 12
 set route_top [lindex $signal_layers end]
 detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top \
   -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
