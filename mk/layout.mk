@@ -79,3 +79,20 @@ power-sources-check: $(FLOW_DIR)/pdn/$(FLOW_TOP).odb
 		|| { echo "FAIL power sources: $(POWER_SOURCES) differs from the power grid (make power-sources)"; exit 1; }
 
 .PHONY: power-sources power-sources-check
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC
+VIEW_CORNERS := SS TT FF
+
+$(FLOW_DIR)/views/$(FLOW_TOP)_%.lib: $(FLOW_DIR)/final/$(FLOW_TOP).odb $(FLOW_SCRIPTS)/views.tcl
+	@mkdir -p $(@D)
+	@echo "flow: view $* ($(@D)/view_$*.log)"
+	@VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/views.tcl > $(@D)/view_$*.log 2>&1 \
+		|| { tail -n 30 $(@D)/view_$*.log; echo "flow: view $* failed"; exit 1; }
+
+$(FLOW_DIR)/views/$(FLOW_TOP).lef: $(FLOW_DIR)/views/$(FLOW_TOP)_TT.lib
+
+views: $(FLOW_DIR)/final/$(FLOW_TOP).gds $(FLOW_DIR)/views/$(FLOW_TOP).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_TOP)_$(corner).lib)
+	@echo "views: $(FLOW_DIR)/final/$(FLOW_TOP).{gds,v,spef,sdc,def} and $(FLOW_DIR)/views/$(FLOW_TOP){.lef,_SS.lib,_TT.lib,_FF.lib}"
+
+.PHONY: views

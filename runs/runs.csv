@@ -7,4 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 006,f23eedd,power grid,,,,,,,,narrow M9 straps between reserved M7 tracks; M8 over the macro rows only
 007,705dac8,placement,7.7,0.0,4.8,0,,12885,92646,one timing weighting; CI placement without timing reads -334.7
 008,163b2a1,clock tree,9.2,0.0,8.5,,,,,16-sink 20 um clusters; each SRAM clock pin on its own BUFx8; 2038 hold buffers
-009,163b2a1,global route,5.3,0.0,10.0,0,,13309,,one tie cell for each tie load (1159 added); 19.7% of routing resources used
+009,9005274,global route,5.3,0.0,10.0,0,,13309,,one tie cell for each tie load (1159 added); 19.7% of routing resources used

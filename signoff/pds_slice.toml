@@ -1,6 +1,10 @@
 include = ["signoff/pds_slice.limits.toml", "signoff/pds_slice.power.toml"]
 design = "design.json"
 
+# The netlist simulations and extraction at about 100,000 cells outlast the
+# default time-outs.
+patience = 3
+
 [files]
 synth = "build/flow/synth/pds_slice.v"
 odb = "build/flow/final/pds_slice.odb"

@@ -13,6 +13,43 @@ set ::clock_tree_built 1
 read_sdc constraints/pds_slice.func.sdc
 source $platform/setRC.tcl
 
+# Leftover scan-out drivers
+# Stitching moves each scan output port onto the last net of its chain. The
+# RTL's constant driver of the port stays behind on a net of the port's name,
+# which the netlist would show as a second driver of the port. That buffer
+# and its tie cell drive nothing else, so they are removed and the sites
+# are filled again with the masters already used for fill.
+set block [ord::get_db_block]
+set removed {}
+foreach bterm [$block getBTerms] {
+  set old [$block findNet [$bterm getName]]
+  if {![string match *scan_out* [$bterm getName]] || $old eq "NULL" || $old eq [$bterm getNet]} {
+    continue
+  }
+  set net $old
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set inputs [input_iterms $inst]
+    set next [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+puts "final: [llength $removed] leftover scan-out drivers removed: $removed"
+set fills {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master]} {
+    lappend fills $master
+  }
+}
+filler_placement [lsort -unique $fills]
+global_connect
+check_placement -verbose
+step_done scan_out_drivers
+
 # Views
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
