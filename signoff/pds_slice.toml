@@ -58,6 +58,13 @@ module = "gather"
 text = ["default: begin"]
 reason = "state_q holds one of 8 named codes of its 16; only a scan load reaches the others"
 
+# Input beat bits 123:65 carry no field in any kind of beat (interface
+# specification, Input beats), so no logic reads them.
+[[allow]]
+what = "unread_input"
+names = ["shot_in_data[65]", "shot_in_data[66]", "shot_in_data[67]", "shot_in_data[68]", "shot_in_data[69]", "shot_in_data[70]", "shot_in_data[71]", "shot_in_data[72]", "shot_in_data[73]", "shot_in_data[74]", "shot_in_data[75]", "shot_in_data[76]", "shot_in_data[77]", "shot_in_data[78]", "shot_in_data[79]", "shot_in_data[80]", "shot_in_data[81]", "shot_in_data[82]", "shot_in_data[83]", "shot_in_data[84]", "shot_in_data[85]", "shot_in_data[86]", "shot_in_data[87]", "shot_in_data[88]", "shot_in_data[89]", "shot_in_data[90]", "shot_in_data[91]", "shot_in_data[92]", "shot_in_data[93]", "shot_in_data[94]", "shot_in_data[95]", "shot_in_data[96]", "shot_in_data[97]", "shot_in_data[98]", "shot_in_data[99]", "shot_in_data[100]", "shot_in_data[101]", "shot_in_data[102]", "shot_in_data[103]", "shot_in_data[104]", "shot_in_data[105]", "shot_in_data[106]", "shot_in_data[107]", "shot_in_data[108]", "shot_in_data[109]", "shot_in_data[110]", "shot_in_data[111]", "shot_in_data[112]", "shot_in_data[113]", "shot_in_data[114]", "shot_in_data[115]", "shot_in_data[116]", "shot_in_data[117]", "shot_in_data[118]", "shot_in_data[119]", "shot_in_data[120]", "shot_in_data[121]", "shot_in_data[122]", "shot_in_data[123]"]
+reason = "bits 123:65 of an input beat are zero in a shot beat and unused in the other kinds"
+
 # Scan is stitched in the layout, so the chain ports are rewired there.
 [[inserted]]
 hold = { scan_en = 0 }

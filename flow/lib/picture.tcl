@@ -12,3 +12,17 @@ proc save_layout_picture {database picture} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width 1000 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $picture
 }
+
+# Routed layout: the signal layers over the macros, the grid left out
+proc save_routed_picture {database picture} {
+  read_db $database
+  set die [[ord::get_db_block] getDieArea]
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/*" visible true
+  save_image -width 1000 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $picture
+}

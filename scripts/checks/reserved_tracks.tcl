@@ -75,21 +75,25 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set shape [odb::dbShape]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      # The shape is the via's outline, so its origin follows from the bbox
-      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      set origin [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-      foreach part [$via getBoxes] {
-        if {[$part getTechLayer] eq $m7} {
-          check_box [expr {$origin + [$part xMin]}] [expr {$origin + [$part xMax]}] "[$net getName] via"
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        # The shape is the via's outline, so its origin follows from the bbox
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set origin [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] eq $m7} {
+            check_box [expr {$origin + [$part xMin]}] [expr {$origin + [$part xMax]}] "[$net getName] via"
+          }
         }
+      } elseif {[$shape getTechLayer] eq $m7} {
+        check_box [$shape xMin] [$shape xMax] "[$net getName] wire"
       }
-    } elseif {[$shape getTechLayer] eq $m7} {
-      check_box [$shape xMin] [$shape xMax] "[$net getName] wire"
     }
   }
 }
