@@ -1,12 +1,12 @@
 # CI: the sign-off tool's function checks, the own tests, and the flow through global placement
 
-CI_STEPS ?= model-test cases-check unit fourstate signoff-function flow-ci signoff-early
+CI_STEPS ?= model-test cases-check unit fourstate signoff-function flow-ci power-sources-check signoff-early
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 signoff-function:
-	signoff run signoff/pds_slice.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/pds_slice.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 signoff-early:
 	signoff run signoff/pds_slice.toml -j 4 --out $(BUILD)/signoff/early --early $(BUILD)/flow/place/pds_slice.odb

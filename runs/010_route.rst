@@ -5,7 +5,7 @@ The routing stage (``make route``) filled every row with filler and decap
 cells of each flavor (168,474 instances), then ran the detailed router on M2
 to M7 with 12 threads and at most 64 iterations. The final stage removed the
 leftover scan-out drivers, wrote the database, DEF, netlist and SDC, and
-extracted the parasitics with the kit's rules. Commit 580834e.
+extracted the parasitics with the kit's rules. The flow is that of commit 9021d41.
 
 The router took 7,040 s and 39.1 GB at its peak. Most of that was the first
 two iterations::

@@ -1,8 +1,9 @@
 Run 011: first full sign-off, both modes, three corners
 ======================================================
 
-``make signoff`` at commit 580834e (with the sign-off configuration as
-committed there) on the routed database of run 010: GDS, the own checks,
+``make signoff`` with the flow of commit 9021d41 (the sign-off configuration
+of commit 580834e, before the unread-input entry) on the routed database of
+run 010: GDS, the own checks,
 the four-state and scan shift simulations, then
 ``signoff run signoff/pds_slice.toml -j 8``, which took 3,285 s. Verdict
 SIGNOFF FAIL. Every check that failed only because its pending row was no

@@ -8,5 +8,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 007,705dac8,placement,7.7,0.0,4.8,0,,12885,92646,one timing weighting; CI placement without timing reads -334.7
 008,163b2a1,clock tree,9.2,0.0,8.5,,,,,16-sink 20 um clusters; each SRAM clock pin on its own BUFx8; 2038 hold buffers
 009,9005274,global route,5.3,0.0,10.0,0,,13309,,one tie cell for each tie load (1159 added); 19.7% of routing resources used
-010,580834e,detailed route,11.0,0.0,1.8,0,3,,,168474 fill cells; 3 M4 spacing markers at the u_table_y macros; own extraction
-011,580834e,sign-off (func and shift; SS TT FF),11.0,0.0,1.8,0,3,13163.6,97083,first full run; IR drop 27.4%; 386 slew pins; 0 DRC beyond stock; LVS pass
+010,9021d41,detailed route,11.0,0.0,1.8,0,3,,,168474 fill cells; 3 M4 spacing markers at the u_table_y macros; own extraction
+011,9021d41,sign-off (func and shift; SS TT FF),11.0,0.0,1.8,0,3,13163.6,97083,first full run; IR drop 27.4%; 386 slew pins; 0 DRC beyond stock; LVS pass
