@@ -2,9 +2,11 @@ Integration notes
 =================
 
 The chip carries eight slices that abut west to east in one row. Each slice
-is a hard block with the views that ``make handoff`` writes into
-``build/handoff/``: GDS, LEF abstract, Liberty at the slow, typical and fast
-corners, the final netlist, SPEF and the SDC of each mode.
+is a hard block with the views that ``make views`` writes: the GDS, final
+netlist, SPEF and SDC in ``build/flow/final/``, and the LEF abstract and
+Liberty at the slow, typical and fast corners in ``build/flow/views/``.
+The Liberty views are written from the ``func`` constraints, one corner a
+session, with an ideal edge at the clock ports.
 
 Abutment and pins
 -----------------
@@ -40,8 +42,9 @@ Scan
 
 The slice has eight core chains and two stripe chains, with one shared
 ``scan_en``. In shift both clocks run at 10 ns. The chains use scan flops with
-only an inverted output, so a chain inverts data at every other flop; the
-chain order and inversion of each chain are written with the final netlist.
+only an inverted output, so every flop of a chain inverts. ``make
+scan-sim`` traces each chain's length and inversion from the final netlist
+and shifts it.
 
 Power
 -----

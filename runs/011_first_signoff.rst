@@ -59,7 +59,9 @@ The misses and their causes:
   netlist passes equivalence with the synthesized netlist and every bench
   run in gatesim, but the RTL compare is not a pass.
 * structure. The 59 unread inputs are bits 123:65 of ``shot_in_data``, which
-  no beat uses. They are now listed under ``[[allow]]``, not yet rerun.
+  no beat uses. They are now listed under ``[[allow]]``, and a rerun of the structure
+check alone on the same database passed (7 of 8 items, the eighth being
+the pending row, since removed).
 
 The own checks in the same run: scan shift through all ten chains passed
 on the final netlist (1,477 or 1,476 flops in the core chains, 256 in each

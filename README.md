@@ -30,8 +30,8 @@ SIGNOFF FAIL pds_slice (not signed off): 10 passed; failed: gatesim, equiv, cros
 Each check in the "failed" list failed only on its pending row, which was no
 longer needed; the rows have been removed. structure's 59 unread inputs
 (bits 123:65 of `shot_in_data`, which no beat uses) are now listed as
-allowed, and record needs `runs/signoff.csv` from a run with `--record`.
-Neither has been rerun.
+allowed, and `signoff run --only structure` on the same database then
+passed. record needs `runs/signoff.csv` from a full run with `--record`.
 
 ### RTL freeze
 
@@ -100,6 +100,8 @@ assumed 4 mW per macro, so they are estimates.
   Mutant 111 (`self_issue` held at 0 for `shot_last_q`) is hidden only by
   the runner's all-ones start; the bench catches it from a zero start. No
   bench test can set the start state, so it stays a survivor.
+- The hand-off views (`make views`) were written once from the database of
+  run 010. No check reads them yet.
 - Hold at FF is +1.8 ps after extraction, so small changes can break it.
 - The four-state simulation runs Icarus without the concurrent assertions,
   which it can't read; the Verilator bench checks them.
