@@ -109,7 +109,7 @@ assumed 4 mW per macro, so they are estimates.
   first run, the clock-trunk check on a DEF with a 50 um trunk segment on
   M3, and the scan shift check on a cut SI pin, swapped outputs, a stuck
   scan enable, a flop on the wrong clock and a wrong chain length.
-- CI took 20 minutes (1,210 s) on a fresh clone of commit 243d3f1, 8 of 8 steps passed.
+- CI took 20 minutes (1,208 s) on a fresh clone of commit 243d3f1, 8 of 8 steps passed.
 
 ## Layout of the repository
 
