@@ -87,12 +87,18 @@ $(FLOW_DIR)/place/congestion.log: $(FLOW_DIR)/place/$(FLOW_TOP).odb
 		report_congestion place' > $(@D)/congestion.tcl
 	$(call flow_run,congestion,$(OPENROAD) -no_init -exit $(@D)/congestion.tcl)
 
+# Static IR estimate of the placed database, with the chip's feed points,
+# one session for each supply
+$(FLOW_DIR)/place/ir_%.rpt: $(FLOW_DIR)/place/$(FLOW_TOP).odb $(FLOW_SCRIPTS)/ir.tcl
+	$(call flow_run,ir_$*,IR_NET=$* $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/ir.tcl)
+
 synth: $(FLOW_DIR)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(FLOW_TOP).odb
 place: $(FLOW_DIR)/place/$(FLOW_TOP).odb
 place-picture: $(FLOW_DIR)/place/$(FLOW_TOP).png
 place-congestion: $(FLOW_DIR)/place/congestion.log
+place-ir: $(FLOW_DIR)/place/ir_VDD.rpt $(FLOW_DIR)/place/ir_VSS.rpt
 
 # Own checks on the placed database and the flow's settings
 FLOW_CHECKS := floorplan slvt padding reserved_tracks
@@ -115,4 +121,4 @@ flow-ci:
 
 FORCE:
 
-.PHONY: synth floorplan pdn place place-picture place-congestion checks-place flow-ci FORCE
+.PHONY: synth floorplan pdn place place-picture place-congestion place-ir checks-place flow-ci FORCE

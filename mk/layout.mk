@@ -1,7 +1,7 @@
 # Physical flow from the clock tree to the final views
 
 FLOW_LAYOUT_SETUP := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/setup_layout.tcl \
-	$(FLOW_LIB) flow/lib/corners.tcl
+	$(FLOW_LIB) flow/lib/corners.tcl flow/lib/reroute.tcl scripts/checks/padding.tcl
 
 $(FLOW_DIR)/cts/key: $(FLOW_DIR)/place/$(FLOW_TOP).odb FORCE
 	$(call flow_key,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
@@ -25,9 +25,10 @@ $(FLOW_DIR)/route/key: $(FLOW_DIR)/grt/$(FLOW_TOP).odb FORCE
 $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 	$(call flow_run,route,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/route.tcl)
 
-# ECO on the routed database: port buffers, slew repair, reroute of the
-# nets with router markers. The final views do not take it yet, because its
-# detailed route stops on broken connectivity (run 011).
+# ECO on the routed database: port buffers and slew repair on extracted
+# parasitics, legalized with every other cell locked. Only the changed nets
+# and those with router markers are routed again. The final views still
+# read the routing stage's database.
 $(FLOW_DIR)/eco/key: $(FLOW_DIR)/route/$(FLOW_TOP).odb FORCE
 	$(call flow_key,$< $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
 
@@ -90,22 +91,7 @@ power-sources-check: $(FLOW_DIR)/pdn/$(FLOW_TOP).odb
 
 .PHONY: power-sources power-sources-check
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC
-VIEW_CORNERS := SS TT FF
-
-$(FLOW_DIR)/views/$(FLOW_TOP)_%.lib: $(FLOW_DIR)/final/$(FLOW_TOP).odb $(FLOW_SCRIPTS)/views.tcl
-	@mkdir -p $(@D)
-	@echo "flow: view $* ($(@D)/view_$*.log)"
-	@VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/views.tcl > $(@D)/view_$*.log 2>&1 \
-		|| { tail -n 30 $(@D)/view_$*.log; echo "flow: view $* failed"; exit 1; }
-
-$(FLOW_DIR)/views/$(FLOW_TOP).lef: $(FLOW_DIR)/views/$(FLOW_TOP)_TT.lib
-
-views: $(FLOW_DIR)/final/$(FLOW_TOP).gds $(FLOW_DIR)/views/$(FLOW_TOP).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_TOP)_$(corner).lib)
-	@echo "views: $(FLOW_DIR)/final/$(FLOW_TOP).{gds,v,spef,sdc,def} and $(FLOW_DIR)/views/$(FLOW_TOP){.lef,_SS.lib,_TT.lib,_FF.lib}"
-
-.PHONY: views
+# Hand-off views: mk/views.mk
 
 # Layout picture of the routed database
 $(FLOW_DIR)/final/$(FLOW_TOP).png: $(FLOW_DIR)/final/$(FLOW_TOP).odb

@@ -26,13 +26,17 @@ SIGNOFF_LOGS = $(foreach check,$(FLOW_CHECKS),$(FLOW_DIR)/place/check_$(check).l
 	$(foreach check,$(FINAL_CHECKS) clock_trunk,$(FLOW_DIR)/final/check_$(check).log) \
 	$(FOURSTATE_DIR)/run.log $(BUILD)/scan_sim/scan_shift.log
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@failed=0; \
-	for step in gds checks-place checks-final fourstate scan-sim; do \
+	for step in gds views views-check checks-place checks-final rule-report fourstate scan-sim; do \
 		echo "signoff: make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
-	signoff run signoff/pds_slice.toml -j 8 --out $(SIGNOFF_OUT) > $(BUILD)/signoff/pds_slice.log 2>&1 || failed=1; \
+	signoff run signoff/pds_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/pds_slice.log 2>&1 || failed=1; \
 	tail -n 1 $(BUILD)/signoff/pds_slice.log; \
 	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_OUT)/report.json $(SIGNOFF_LOGS) > $(SIGNOFF_SUMMARY) || failed=1; \
 	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; \

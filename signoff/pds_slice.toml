@@ -18,6 +18,17 @@ sdc = ["constraints/pds_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/pds_slice.shift.sdc"]
 
+# Hand-off views
+# The committed abstract and timing models equal the ones that make views
+# builds from this database (make views-update after a new run).
+[[rebuilt]]
+committed = "views/pds_slice.lef"
+built = "build/flow/views/pds_slice.lef"
+
+[[rebuilt]]
+committed = "views/pds_slice_*.lib"
+built = "build/flow/views/pds_slice_*.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 

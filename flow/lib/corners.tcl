@@ -115,3 +115,72 @@ proc hang_macro_clock {iterm root_net master index} {
   $buffer setPlacementStatus PLACED
   return $net
 }
+
+# Register and macro clock pins whose slew exceeds the limit, in ps at the
+# worst corner loaded
+proc clock_pins_over_slew {limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# The tree builder can leave a sink on a branch net beside the leaf buffers
+# that the branch drives, where the branch buffer's long wire gives it a
+# slow edge. Such a pin moves to the output of the nearest of those leaf
+# buffers, so that it arrives with the sinks of that leaf. The leaf net is
+# returned, or an empty string when the net drives no leaf buffer.
+proc move_to_nearest_leaf {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance -1
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$output getNet] getITerms]] < 2} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best [$output getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  return $best
+}
+
+# Padding check on the saved database of a stage
+# The check runs in a session of its own on the written database. On a
+# failure the database is removed, so that make runs the stage again.
+proc check_stage_padding {stage} {
+  global build_dir design
+  set database $build_dir/$stage/$design.odb
+  set failed [catch {exec env FLOW_BUILD=$build_dir CHECK_STAGE=$stage \
+    timeout 600 openroad -no_init -no_splash -exit scripts/checks/padding.tcl 2>@1} output]
+  set verdict [lsearch -inline -regexp [split $output \n] {^(PASS|FAIL)}]
+  if {$verdict eq ""} {
+    set verdict "FAIL padding: no verdict"
+  }
+  puts "$stage: $verdict"
+  if {$failed || ![string match PASS* $verdict]} {
+    file delete $database
+    error "$stage: padding check failed, $database removed"
+  }
+}

@@ -82,3 +82,57 @@ proc pin_constraints {} {
   set_io_pin_constraint -region bottom:$east_start-$width \
     -pin_names {stripe_scan_in[1] stripe_scan_out[1]}
 }
+
+# Port buffers
+# Every switching port meets a buffer or an inverter, never logic, so the
+# chip sees one known load or driver on it. A buffer on a stripe port joins
+# the fence of the register that it serves.
+proc buffer_bare_ports {master} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in {core_clk stripe_clk scan_en}} {
+      continue
+    }
+    set bare 0
+    set group NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set bare 1
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        set group [$inst getGroup]
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set index [llength $buffered]
+    set port_net [get_nets [$net getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [get_pins -of_objects $port_net -filter "direction == input"]
+      insert_buffer -buffer_cell $master -net $port_net -load_pins $loads \
+        -buffer_name port_buffer_$index -net_name port_net_$index
+    } else {
+      insert_buffer -buffer_cell $master -net $port_net \
+        -buffer_name port_buffer_$index -net_name port_net_$index
+    }
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
+      error "port $name meets no buffer after buffering"
+    }
+    if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+      $group addInst $buffer
+    }
+    lappend buffered $name
+  }
+  return $buffered
+}

@@ -5,6 +5,7 @@ foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
 open_stage_corners place
+puts "cts: [set_pin_dense_padding] pin-dense masters padded"
 step_done open
 set out_dir $build_dir/cts
 file mkdir $out_dir
@@ -27,6 +28,8 @@ foreach pin $macro_pins {
   $iterm disconnect
 }
 
+# The characterization limit is in seconds.
+configure_cts_characterization -max_slew [expr {$clock_max_slew * 1e-12}]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
@@ -49,6 +52,18 @@ read_sdc constraints/pds_slice.func.sdc
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
+
+# Sinks on branch nets
+foreach pin [clock_pins_over_slew $clock_max_slew] {
+  set slew [format %.1f [get_property $pin slew_max]]
+  set leaf [move_to_nearest_leaf $pin]
+  if {$leaf eq ""} {
+    puts "cts: [get_full_name $pin] at $slew ps has no leaf buffer beside it"
+  } else {
+    puts "cts: [get_full_name $pin] at $slew ps to [$leaf getName]"
+  }
+}
+estimate_parasitics -placement
 report_clock_skew -digits 1 > $out_dir/skew_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -67,10 +82,12 @@ global_connect
 step_done detailed_placement
 
 save_stage cts
+check_stage_padding cts
 
 # Reports
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $out_dir/skew.rpt
+report_clock_skew -scenes slow -digits 1 > $out_dir/skew.rpt
+report_clock_skew -scenes fast -digits 1 >> $out_dir/skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
@@ -79,6 +96,9 @@ set handle [open $out_dir/summary.rpt w]
 puts $handle "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $handle "tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $handle "hold_ps [format %.1f [sta::worst_slack -min]]"
+puts $handle "clock_pins_over_${clock_max_slew}_ps [llength [clock_pins_over_slew $clock_max_slew]]"
+puts $handle "slew_violations [sta::max_slew_violation_count]"
+puts $handle "capacitance_violations [sta::max_capacitance_violation_count]"
 close $handle
 report_tns
 report_wns

@@ -1,5 +1,5 @@
-# ECO on the routed pds_slice: port buffers, slew repair on extracted
-# parasitics, and new routes for the nets that the router left with markers
+# ECO on the routed pds_slice: port buffers, slew repair and the nets with
+# router markers, routed again incrementally
 source flow/pds_slice/setup.tcl
 source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
@@ -28,18 +28,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 step_done parasitics
 
-# Where every cell stands before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Nets with router markers
+set marked {}
+set report [open $build_dir/route/drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  if {[$block findNet $name] ne "NULL" && $name ni $marked} {
+    lappend marked $name
+  }
 }
+close $report
+puts "eco: [llength $marked] nets with router markers: $marked"
 
+set snapshot [reroute_snapshot]
 remove_fillers
 global_route -start_incremental
+step_done snapshot
 
 # Port buffers
 # Sign-off wants a buffer or inverter between each switching port and the
 # logic. The ports that meet any other cell directly are found by query.
+# insert_buffer crashes without -buffer_name and -net_name.
 set buffered {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -59,12 +67,15 @@ foreach bterm [$block getBTerms] {
   if {!$logic} {
     continue
   }
+  set index [llength $buffered]
   set port_net [get_nets [$net getName]]
   if {[$bterm getIoType] eq "INPUT"} {
     set loads [get_pins -of_objects $port_net -filter "direction == input"]
-    insert_buffer -buffer_cell $hold_buffer -net $port_net -load_pins $loads -buffer_name port_buffer_[llength $buffered]
+    insert_buffer -buffer_cell $hold_buffer -net $port_net -load_pins $loads \
+      -buffer_name port_buffer_$index -net_name port_net_$index
   } else {
-    insert_buffer -buffer_cell $hold_buffer -net $port_net -buffer_name port_buffer_[llength $buffered]
+    insert_buffer -buffer_cell $hold_buffer -net $port_net \
+      -buffer_name port_buffer_$index -net_name port_net_$index
   }
   lappend buffered $name
 }
@@ -75,10 +86,31 @@ step_done port_buffers
 repair_design
 step_done repair_design
 
+# Legalization of new and resized cells
+# Every other cell is locked, so that the rest of the routing stays valid.
+# The padding applies to the moving cells alone. Later stages legalized
+# without it, so about a thousand routed cells break it, and it is cleared
+# again before the check and the fill.
+set_pin_dense_padding
+set old_insts [dict get $snapshot insts]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts $name]
+      && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters [pin_dense_masters] -left 0 -right 0
 check_placement -verbose
+step_done legalize
 
-# Fill before routing, as in the routing stage
+# Fill, as in the routing stage
 set fills $fill_masters
 foreach tag {R SL} {
   foreach master $fill_masters {
@@ -88,49 +120,13 @@ foreach tag {R SL} {
 filler_placement $fills
 global_connect
 
-# Nets with new or moved pins lose their wires and are routed again, as are
-# the nets that the router left with markers.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set marked 0
-set report [open $build_dir/route/drc.rpt]
-foreach line [split [read $report] "\n"] {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched [$net getName] $net
-      incr marked
-    }
-  }
-}
-close $report
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again, $marked named by router markers"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-step_done global_route
-
-set_thread_count 12
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
-step_done detailed_route
+# Reroute
+# The router's result depends on its thread count, so the count is fixed.
+set_thread_count 6
+reroute_changed $snapshot $out_dir $marked
+step_done reroute
 
 check_placement -verbose
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
+check_antennas -report_file $out_dir/antennas.rpt
 
 save_stage eco

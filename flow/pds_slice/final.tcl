@@ -50,6 +50,26 @@ global_connect
 check_placement -verbose
 step_done scan_out_drivers
 
+# Supply pins on the wide M9 straps
+# pdngen makes pins of the M9 fingers only. The wide straps, drawn after it,
+# become pins as well, so the chip's grid can land on them.
+set pins 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDX] > [um $m9_finger_width]} {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr pins
+      }
+    }
+  }
+}
+puts "final: $pins wide M9 straps made supply pins"
+
 # Views
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -16,6 +16,12 @@ set block [ord::get_db_block]
 # DFFHQN and is padded as a pin-dense cell.
 swap_scan_flops
 
+# Port buffers
+# They go in before the stripe fences are sized, because the stripe's input
+# buffers belong to stage 1. The scan ports get theirs after stitching.
+set buffered [buffer_bare_ports $port_buffer]
+puts "floorplan: [llength $buffered] port buffers"
+
 # Macros by master and instance path
 set stores {}
 set tables {}
@@ -25,9 +31,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_(bin|dose)_store(\d)/} $name -> kind index]} {
+  if {[regexp {^u_(bin|dose)_store(\d)[./]} $name -> kind index]} {
     dict set stores $kind$index $inst
-  } elseif {[regexp {^(?:u_lane(\d+)|g_lane\[(\d+)\]\.u_lane)/u_table_([xy])/} $name -> plain generated axis]} {
+  } elseif {[regexp {^(?:u_lane(\d+)|g_lane\[(\d+)\]\.u_lane)[./]u_table_([xy])[./]} $name -> plain generated axis]} {
     dict set tables "$plain$generated" $axis $inst
   } else {
     error "macro $name is not a store or a lane table"
@@ -55,7 +61,8 @@ set macro_columns [expr {4 + [llength $lanes]}]
 # (four M7 pitches), so the reserved tracks of abutted slices stay on one
 # chip grid. We take the narrowest die whose core holds the cells with
 # padding, the macros and an estimate of the taps at the target
-# utilization. Rows cut by a macro column get two more endcaps each.
+# utilization, and never a wider one than the outline of RTL freeze. Rows
+# cut by a macro column get two more endcaps each.
 set filled [filled_area]
 set tap_area [expr {$site_width * $row_height}]
 set macro_rows [expr {($store_height + 2 * [lindex $macro_halo 1]) / $row_height}]
@@ -72,6 +79,9 @@ for {} {1} {incr steps} {
     break
   }
 }
+if {$steps > $die_width_steps} {
+  error "floorplan: $steps width steps needed, beyond the frozen outline of $die_width_steps"
+}
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
@@ -84,8 +94,24 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, estimated util
 
 # Channel widths
 # Where macro backs face each other they stand two halos apart, so no row
-# is left between them. The rest of the free width goes to the four
-# channels in proportion to the cell area of the logic in each.
+# is left between them. The strip east of the last table column keeps that
+# table off the die edge and is wide enough for its rows to get taps. The
+# rest of the free width goes to the channels in proportion to the cell
+# area of the logic in each.
+proc in_unit {name prefixes} {
+  foreach prefix $prefixes {
+    foreach separator {/ .} {
+      if {[string first "$prefix$separator" $name] == 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+if {[llength $lanes] != 3} {
+  error "the macro row is drawn for three lanes, found [llength $lanes]"
+}
 set group_area {}
 dict for {group prefixes} $channel_groups {
   dict set group_area $group 0.0
@@ -97,79 +123,84 @@ foreach inst [$block getInsts] {
   }
   set name [string map {\\ ""} [$inst getName]]
   dict for {group prefixes} $channel_groups {
-    foreach prefix $prefixes {
-      if {[string first "$prefix/" $name] == 0} {
-        dict set group_area $group [expr {[dict get $group_area $group] + \
-          [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-      }
+    if {[in_unit $name $prefixes]} {
+      dict set group_area $group [expr {[dict get $group_area $group] + \
+        [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
 }
-set free_width [expr {$core_width - 4 * $store_width - [llength $lanes] * $table_width}]
 set gap [expr {2 * [lindex $macro_halo 0]}]
+set free_width [expr {$core_width - 4 * $store_width - [llength $lanes] * $table_width - $gap - $east_strip}]
 set logic_area [tcl::mathop::+ {*}[dict values $group_area]]
 set channel {}
 dict for {group area} $group_area {
-  set share [expr {$logic_area > 0 ? max(0.1, $area / $logic_area) : 0.25}]
-  dict set channel $group $share
+  dict set channel $group [expr {$logic_area > 0 ? max(0.1, $area / $logic_area) : 0.2}]
 }
 set share_sum [tcl::mathop::+ {*}[dict values $channel]]
 dict for {group share} $channel {
-  dict set channel $group [expr {($free_width - 3 * $gap) * $share / $share_sum}]
+  dict set channel $group [expr {$free_width * $share / $share_sum}]
+  puts [format "floorplan: channel %-7s %6.2f um for %8.1f um2" $group [dict get $channel $group] [dict get $group_area $group]]
+}
+
+# Macro grid
+# Origins sit on the site grid in x from the core edge, and in y on rows
+# whose M4 tracks meet
+# the macro pins (a multiple of 2.16 um, eight rows and 45 M4 pitches).
+proc grid_x {x} {
+  global core_left
+  return [expr {$core_left + round(($x - $core_left) / 0.432) * 0.432}]
+}
+
+proc grid_y {y} {
+  return [expr {ceil($y / 2.16 - 1e-6) * 2.16}]
 }
 
 # Macro row
 # The stores stand 84 um tall between the ingest band in the north and
 # the egress and stripe band in the south, which gets two thirds of the
-# height that is left.
+# height that is left. Each lane's tables stand one above the other, a
+# halo apart, so the upper table's pins stay clear of the lower one.
 set south_band [expr {max($stripe_band_height, 2.0 * ($core_height - $store_height) / 3)}]
-set macro_bottom [expr {$core_bottom + $south_band}]
-if {$macro_bottom + $store_height > $core_top - 2 * [lindex $macro_halo 1]} {
+set macro_bottom [grid_y [expr {$core_bottom + $south_band}]]
+set upper_table [grid_y [expr {$macro_bottom + $table_height + [lindex $macro_halo 1]}]]
+if {$upper_table + $table_height > $core_top - 2 * [lindex $macro_halo 1]} {
   error "core is too short for the macro row"
 }
 
 proc place_column {lane x orientation} {
-  global tables table_height macro_bottom
+  global tables macro_bottom upper_table
   place_macro -macro_name [[dict get $tables $lane y] getName] \
-    -location [list $x $macro_bottom] -orientation $orientation
+    -location [list [grid_x $x] $macro_bottom] -orientation $orientation
   place_macro -macro_name [[dict get $tables $lane x] getName] \
-    -location [list $x [expr {$macro_bottom + $table_height}]] -orientation $orientation
+    -location [list [grid_x $x] $upper_table] -orientation $orientation
 }
 
 proc place_store {key x orientation} {
   global stores macro_bottom
   place_macro -macro_name [[dict get $stores $key] getName] \
-    -location [list $x $macro_bottom] -orientation $orientation
+    -location [list [grid_x $x] $macro_bottom] -orientation $orientation
 }
 
 # Columns, west to east
-# R0 puts a macro's pins on its west side and MY on its east side. Each
-# lane's tables face its logic, the binned stores face gather and the dose
-# stores face hazard and update.
-set half [expr {([llength $lanes] + 1) / 2}]
-set west_lanes [lrange $lanes 0 [expr {$half - 1}]]
-set east_lanes [lrange $lanes $half end]
+# R0 puts a macro's pins on its west side and MY on its east side. The
+# dose stores face hazard and update in the middle, with the lanes against
+# their backs, because the forwarding path from the dose ports to the lane
+# operand registers has one cycle. Each lane's tables face its logic. The
+# binned stores face gather at the west end.
 set x $core_left
-place_column [lindex $west_lanes 0] $x MY
-set x [expr {$x + $table_width + [dict get $channel lanes_west]}]
-foreach lane [lrange $west_lanes 1 end] {
-  place_column $lane $x R0
-  set x [expr {$x + $table_width}]
-}
-set x [expr {$x + $gap}]
 place_store bin0 $x MY
 set x [expr {$x + $store_width + [dict get $channel gather]}]
 place_store bin1 $x R0
 set x [expr {$x + $store_width + $gap}]
+place_column 1 $x MY
+set x [expr {$x + $table_width + [dict get $channel lane1]}]
+place_column 0 $x MY
+set x [expr {$x + $table_width + [dict get $channel lane0]}]
 place_store dose0 $x MY
 set x [expr {$x + $store_width + [dict get $channel hazard]}]
 place_store dose1 $x R0
-set x [expr {$x + $store_width + $gap}]
-foreach lane [lrange $east_lanes 0 end-1] {
-  place_column $lane $x MY
-  set x [expr {$x + $table_width}]
-}
-place_column [lindex $east_lanes end] [expr {$core_right - $table_width}] R0
+set x [expr {$x + $store_width + [dict get $channel lane2]}]
+place_column 2 $x R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

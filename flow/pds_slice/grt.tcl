@@ -5,6 +5,7 @@ foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
 open_stage_corners cts
+puts "grt: [set_pin_dense_padding] pin-dense masters padded"
 step_done open
 set out_dir $build_dir/grt
 file mkdir $out_dir
@@ -42,7 +43,7 @@ step_done global_route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
@@ -54,15 +55,26 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
-check_placement -verbose
-global_connect
 step_done repair_timing
 
+# Timing repair and its new routes can bring a net over the limits again,
+# so slew and capacitance are repaired once more on the final routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
+check_placement -verbose
+global_connect
+step_done repair_design_final
+
 save_stage grt
+check_stage_padding grt
 
 # Reports
 estimate_parasitics -global_routing
-report_clock_skew -digits 1 > $out_dir/skew.rpt
+report_clock_skew -scenes slow -digits 1 > $out_dir/skew.rpt
+report_clock_skew -scenes fast -digits 1 >> $out_dir/skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
@@ -71,6 +83,9 @@ set handle [open $out_dir/summary.rpt w]
 puts $handle "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $handle "tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $handle "hold_ps [format %.1f [sta::worst_slack -min]]"
+puts $handle "clock_pins_over_${clock_max_slew}_ps [llength [clock_pins_over_slew $clock_max_slew]]"
+puts $handle "slew_violations [sta::max_slew_violation_count]"
+puts $handle "capacitance_violations [sta::max_capacitance_violation_count]"
 close $handle
 report_tns
 report_wns

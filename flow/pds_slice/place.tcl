@@ -19,6 +19,8 @@ global_placement -skip_io -density $place_density
 step_done global_placement_skip_io
 stitch_scan_chains
 buffer_scan_enable
+set buffered [buffer_bare_ports $port_buffer]
+puts "place: [llength $buffered] port buffers: $buffered"
 pin_constraints
 place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:*
 step_done scan_and_pins
@@ -37,8 +39,15 @@ if {$place_timing_driven} {
 step_done global_placement
 
 # Electrical repair
+# Synthesis leaves one tie cell for each constant, so each tie load gets a
+# tie cell of its own beside it before repair, which would otherwise
+# buffer the tie nets.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 step_done repair_design
 

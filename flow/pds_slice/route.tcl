@@ -1,13 +1,21 @@
-# Detailed routing of pds_slice
+# Detailed routing of pds_slice, with repair on its extracted parasitics
 source flow/pds_slice/setup.tcl
 source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
-open_stage grt
+open_stage_corners grt
+puts "route: [set_pin_dense_padding] pin-dense masters padded"
 step_done open
 set out_dir $build_dir/route
 file mkdir $out_dir
+
+set ::clock_tree_built 1
+read_sdc constraints/pds_slice.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_wire_estimates
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+set_dont_use [get_lib_cells $repair_dont_use]
 
 # Fill before routing
 # Decap cells placed after routing can break spacing to the wires, so the
@@ -32,6 +40,59 @@ set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_la
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 step_done detailed_route
+save_stage route
+
+# Extracted parasitics
+# The kit has one extraction rule set, used for both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/before_repair.spef
+read_spef -corner slow $out_dir/before_repair.spef
+read_spef -corner fast $out_dir/before_repair.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before_repair.rpt
+step_done extraction
+
+# Repair and incremental route
+# Global-route estimates missed some slews that extraction shows, so the
+# repair runs once more on the extracted nets when extraction shows a miss.
+# Fill goes back ahead of the new routes, for the same reason as before the
+# first route. The routed database is saved first, because the incremental
+# route needs about as much memory as the first (run 012's ECO tests).
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set repair [expr {$misses > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_margin}]
+puts "route: $misses slew and capacitance misses after extraction, repair $repair"
+if {$repair} {
+  set snap [reroute_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
+
+  # Only new and resized cells move, so that the other wires stay valid.
+  set block [ord::get_db_block]
+  set old_insts [dict get $snap insts]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts $name]
+        && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement $fills
+  global_connect
+  reroute_changed $snap $out_dir
+  check_placement -verbose
+  step_done repair_routed
+}
 
 check_antennas -report_file $out_dir/antennas.rpt
 if {![design_is_routed]} {

@@ -129,10 +129,13 @@ proc drive_groups {groups master prefix} {
 }
 
 # Scan enable tree
-# scan_en reaches every scan flop, over 12,000 pins in one net, and the
-# timer's parasitic reduction on a net that size stalls repair for tens of
-# minutes. Leaf buffers drive groups of nearby flops and branch buffers
-# drive groups of leaves, all placed by the flops' global placement.
+# scan_en reaches every scan flop and clock gate, over 12,000 pins in one
+# net, and the timer's parasitic reduction on a net that size stalls repair
+# for tens of minutes. Leaf buffers drive groups of nearby flops and clock
+# gates, branch buffers drive groups of leaves, and one root buffer drives
+# the branches, all placed by the flops' global placement. The port then
+# drives the root alone, because repair leaves the port net alone while the
+# func constraints hold scan_en constant (2.6 ns of slew in run 012).
 proc buffer_scan_enable {} {
   global scan_leaf_loads scan_branch_loads scan_buffer
   set block [ord::get_db_block]
@@ -140,7 +143,8 @@ proc buffer_scan_enable {} {
   set master [$db findMaster $scan_buffer]
   set loads {}
   foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SE" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "SE" || ![regexp {^(SDFH|ICG)} $load_master]} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
@@ -148,11 +152,12 @@ proc buffer_scan_enable {} {
   }
   set leaves [drive_groups [bisect $loads $scan_leaf_loads] $master scan_en_leaf]
   set branches [drive_groups [bisect $leaves $scan_branch_loads] $master scan_en_branch]
+  set roots [drive_groups [list $branches] $master scan_en_root]
   set port_net [[$block findBTerm scan_en] getNet]
-  foreach branch $branches {
-    [lindex $branch 0] connect $port_net
+  foreach root $roots {
+    [lindex $root 0] connect $port_net
   }
-  puts "scan: scan_en drives [llength $branches] branch and [llength $leaves] leaf buffers for [llength $loads] flops"
+  puts "scan: scan_en drives [llength $roots] root, [llength $branches] branch and [llength $leaves] leaf buffers for [llength $loads] flops and clock gates"
 }
 
 proc connect_chain {chain scan_in scan_out} {
@@ -173,8 +178,26 @@ proc connect_chain {chain scan_in scan_out} {
     }
   }
   set out_term [$block findBTerm $scan_out]
+  set old [$out_term getNet]
   $out_term disconnect
   $out_term connect $net
+
+  # The RTL drives each scan output with a constant through a buffer. Once
+  # the port has moved to the chain, that buffer drives nothing, so it goes,
+  # and so does every driver behind it that has no other load.
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set next [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
 }
 
 proc split_even {items parts} {

@@ -57,6 +57,8 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 # Floorplan
 set aspect 2.2
 set die_width_step 0.256
+# widest die: the outline of RTL freeze
+set die_width_steps 1221
 set target_utilization 0.50
 set site asap7sc7p5t
 set row_height 0.270
@@ -68,14 +70,16 @@ set macro_halo {2.0 2.0}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Logic that sizes the channels between the macro columns, west to east, by
-# instance path. Ingest sits in the north band and egress in the south band.
+# Logic that sizes the channels between the macro columns, by instance path.
+# Ingest sits in the north band and egress in the south band.
 set channel_groups {
-  lanes_west {u_lane0 u_lane1 g_lane[0].u_lane g_lane[1].u_lane}
   gather {u_gather u_bin_dir g_store[0].u_bin_port g_store[1].u_bin_port}
+  lane1 {u_lane1 g_lane[1].u_lane}
+  lane0 {u_lane0 g_lane[0].u_lane}
   hazard {u_hazard u_update u_recip g_store[0].u_dose_port g_store[1].u_dose_port}
-  lanes_east {u_lane2 u_lane3 g_lane[2].u_lane g_lane[3].u_lane}
+  lane2 {u_lane2 g_lane[2].u_lane}
 }
+set east_strip 20.0
 
 # Routing
 # Chip routes over the slices use every fourth M7 track.
@@ -86,21 +90,24 @@ set m7_track_pitch 0.064
 set m7_reserved_every 4
 
 # Power grid
-# Each M9 strap is narrow enough for a single-cut via stack between two
-# reserved M7 tracks.
-set m9_width 0.096
-set m9_group 2
+# Sizes follow from the IR budget in the specification.
+set m8_width 0.192
+set m8_trim 0.5
 set m9_pitch 5.12
-set m8_width 1.6
-set m8_pitch 10.8
-set m8_offset 2.0
+set m9_finger_width 0.096
+set m9_wide_width 0.8
+set m9_wide_shift 1.408
+set m89_via VIA89
+set m89_cut_pitch 0.114
 set bump_pitch 50.0
+set ir_supply_volts 0.7
+set ir_macro_watts 0.004
 set bump_pad 16.0
 
 # Scan
 set core_chains 8
 set stripe_chains 2
-set scan_keep_off {u_reset/sync_q*}
+set scan_keep_off {u_reset/sync_q* u_reset.sync_q*}
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_leaf_loads 32
 set scan_branch_loads 16
@@ -111,6 +118,7 @@ set scan_branch_loads 16
 set padding_pin_count 5
 set padding_sites 1
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
 set place_timing_driven [expr {[info exists ::env(FLOW_PLACE_TIMING)] ? $::env(FLOW_PLACE_TIMING) : 1}]
 set place_reweight_overflow {30}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}

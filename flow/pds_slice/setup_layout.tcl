@@ -9,13 +9,28 @@ set cts_cluster_size 16
 set cts_cluster_diameter 20
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
+# Clock slew target in ps at the slow corner. Sign-off allows 60 ps at the
+# typical corner, and the slow corner reads about 1.3 times the typical
+# slew on this tree, so 60 ps here leaves about 13 ps for extraction.
+set clock_max_slew 60
+
 # Timing repair
 # Margins in ps. The fakeram inputs need about 50 ps of hold, so the hold
-# repair gets room for buffers there.
+# repair gets room for buffers there. Hold lost 8 ps from global-route
+# estimates to extraction in the first routed run, so the margin before
+# routing covers that and keeps 10 ps. After extraction a small margin is
+# enough.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 18
+set routed_hold_margin 5
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 set hold_buffer BUFx2_ASAP7_75t_L
+
+# Slew and capacitance margins in percent at global route. The worst pin
+# read 386 ps after extraction against a 320 ps limit, about 20% over a
+# net that the estimates had within it.
+set grt_slew_margin 25
+set grt_cap_margin 20
 
 # Routing
 set route_adjustment 0.25

@@ -15,10 +15,16 @@ foreach lib $slow_libs {
 yosys read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design {*}$rtl_files
 hierarchy -check -top $design
 
-# Coarse synthesis, hierarchy kept
-# Each unit keeps its module, so the lanes and the update pipeline are mapped
-# on their own and their registers keep names with the instance path.
-synth -top $design -run :fine
+# Coarse synthesis, flat
+# The design is flattened before coarse synthesis, so constants propagate
+# across unit boundaries and no pass-through buffers are needed between
+# units. Flat names join the instance path with dots (g_lane[0].u_lane.x),
+# as the RTL reads when it is flattened, so register names match the RTL's.
+# State registers keep their RTL encoding (no FSM recoding), for the same
+# reason.
+yosys proc
+yosys flatten -noscopeinfo
+synth -top $design -nofsm -run coarse:fine
 opt -purge
 
 # Arithmetic stays with ABC, because the platform's FA and HA cells are slow
@@ -55,6 +61,11 @@ opt_clean -purge
 # Ties and pass-through buffers
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$synth_buffer
+
+# Names
+# ABC's cells come out with bare numbers. Each takes a name from a net that
+# it drives or reads, so the floorplan can tell the units' cells apart.
+autoname
 
 # Reports
 tee -o $out_dir/check.rpt check

@@ -32,6 +32,7 @@ set m7_pitch 0.064
 set m7_every 4
 set core_chains 8
 set stripe_chains 2
+set min_east_strip 14.0
 
 read_db $build/$stage/pds_slice.odb
 set block [ord::get_db_block]
@@ -108,9 +109,9 @@ set stores 0
 set lanes {}
 foreach inst $macros {
   set name [plain_name $inst]
-  if {[regexp {^u_(bin|dose)_store[01]/} $name]} {
+  if {[regexp {^u_(bin|dose)_store[01][./]} $name]} {
     incr stores
-  } elseif {[regexp {lane\D*(\d+)\D*/u_table_[xy]/} $name -> lane]} {
+  } elseif {[regexp {lane\D*(\d+)\D*[./]u_table_[xy][./]} $name -> lane]} {
     dict incr lanes $lane
   }
 }
@@ -120,11 +121,15 @@ verdict [expr {$stores == 4 && $lane_count >= 3 && $lane_count <= 5 && $whole &&
                && ![llength $bad_orient] && ![llength $outside]}] macros \
   "[llength $macros] macros ($stores stores, tables of $lane_count lanes), orientations other than R0 or MY: [llength $bad_orient] $bad_orient, outside the core: [llength $outside]"
 
+# The west store sits flush with the core edge. The east table column
+# stands clear of the die edge, with a strip beside it long enough for its
+# rows to get taps.
 set left [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
 set right [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
-verdict [expr {$left == [$core xMin] && $right == [$core xMax]}] macro_flush \
-  [format "outer macros %.3f um from the west core edge and %.3f um from the east" \
-    [microns [expr {$left - [$core xMin]}]] [microns [expr {[$core xMax] - $right}]]]
+set east_strip [microns [expr {[$core xMax] - $right}]]
+verdict [expr {$left == [$core xMin] && $east_strip >= $min_east_strip}] macro_edges \
+  [format "west macro %.3f um from the west core edge, east strip %.3f um (at least %.1f)" \
+    [microns [expr {$left - [$core xMin]}]] $east_strip $min_east_strip]
 
 lassign $macro_halo halo_x halo_y
 set intruders 0
@@ -374,7 +379,7 @@ foreach inst [$block getInsts] {
     lappend plain_flops [plain_name $inst]
   }
 }
-set synchronizer [lsearch -all -inline -glob $plain_flops {u_reset/sync_q*}]
+set synchronizer [lsearch -all -inline -regexp $plain_flops {^u_reset[./]sync_q}]
 set core_spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 verdict [expr {![llength $chain_faults] && [llength $core_lengths] == $core_chains && [llength $stripe_lengths] == $stripe_chains}] \
   chains "[llength $core_lengths] core and [llength $stripe_lengths] stripe chains ($chain_report), faults: [lrange $chain_faults 0 4]"

@@ -1,0 +1,188 @@
+# Incremental reroute of the nets that an edit changed
+
+proc reroute_signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc reroute_net_members {net} {
+  set members {}
+  foreach iterm [$net getITerms] {
+    lappend members [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend members [list port [$bterm getName]]
+  }
+  return [lsort $members]
+}
+
+proc reroute_inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc reroute_snapshot {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[reroute_signal_net $net]} {
+      dict set nets [$net getName] [reroute_net_members $net]
+    }
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [reroute_inst_state $inst]
+  }
+  return [dict create nets $nets insts $insts]
+}
+
+# Detailed route of the given nets alone. It returns the nets that the
+# router named in a failure, or an empty list when it finished.
+proc reroute_detailed {nets out_dir} {
+  set block [ord::get_db_block]
+
+  # The routed database keeps every net's guides, and track assignment
+  # works on all of them, also on nets that keep their wires. Only the nets
+  # to be routed keep their guides, so that the router leaves the rest alone.
+  foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+
+  # The router prints broken nets on stdout, not through the logger, so
+  # they are read back from the log file that stdout goes to.
+  flush stdout
+  if {[catch {file readlink /proc/[pid]/fd/1} log] || ![file isfile $log]} {
+    set log ""
+  }
+  set start [expr {$log eq "" ? 0 : [file size $log]}]
+  if {![catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    return {}
+  }
+  puts "reroute: detailed_route stopped with $message"
+  if {$log eq ""} {
+    error "reroute: stdout is no file, so the failed nets are unknown"
+  }
+  flush stdout
+  set handle [open $log]
+  seek $handle $start
+  set text [read $handle]
+  close $handle
+
+  set failed {}
+  foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    lappend failed [$block findNet $name]
+  }
+  foreach {match name} [regexp -all -inline {Error: (\S+) \d+ pin not visited} $text] {
+    lappend failed [$block findNet $name]
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      lappend failed [$iterm getNet]
+    } else {
+      lappend failed [[$block findBTerm $pin] getNet]
+    }
+  }
+  set failed [lsort -unique [lsearch -all -inline -not $failed NULL]]
+  if {[llength $failed] == 0} {
+    error "reroute: detailed_route failed and named no nets ($message)"
+  }
+  return $failed
+}
+
+# Nets whose members changed, new nets, the nets on cells that moved,
+# flipped or changed master, and the extra nets
+proc reroute_changed_nets {snapshot extra_nets} {
+  set block [ord::get_db_block]
+  set old_nets [dict get $snapshot nets]
+  set old_insts [dict get $snapshot insts]
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {![reroute_signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [reroute_net_members $net]} {
+      dict set nets $name $net
+    }
+  }
+  set edited [dict size $nets]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [reroute_inst_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [reroute_signal_net $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set moved [expr {[dict size $nets] - $edited}]
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: no net $name"
+    }
+    dict set nets $name $net
+  }
+  puts "reroute: [dict size $nets] nets to route, $edited with new members, $moved more on changed cells"
+  return $nets
+}
+
+# The caller has run remove_fillers and global_route -start_incremental
+# before its edits, so that the global router has seen every change.
+proc reroute_changed {snapshot out_dir {extra_nets {}}} {
+  set nets [reroute_changed_nets $snapshot $extra_nets]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+  set failed [reroute_detailed $nets $out_dir]
+
+  # One retry on the nets that the router named, with their wires removed
+  # too. A net that keeps its connections is not new to the global router,
+  # so one of its pins is connected again to give it fresh guides.
+  if {[llength $failed] > 0} {
+    set retry {}
+    dict for {name net} $nets {
+      if {[$net getWire] eq "NULL"} {
+        dict set retry $name $net
+      }
+    }
+    foreach net $failed {
+      dict set retry [$net getName] $net
+    }
+    puts "reroute: routing [dict size $retry] nets again: [lsort [lmap net $failed {$net getName}]]"
+    global_route -start_incremental
+    dict for {name net} $retry {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_retry.rpt
+    set nets [dict merge $nets $retry]
+    if {[llength [reroute_detailed $retry $out_dir]] > 0} {
+      error "reroute: nets still open after the retry"
+    }
+  }
+
+  set handle [open $out_dir/drc.rpt]
+  set markers [regexp -all {violation type} [read $handle]]
+  close $handle
+  puts "reroute: [dict size $nets] nets rerouted, $markers markers left"
+  if {![design_is_routed -verbose]} {
+    error "reroute: nets left unrouted"
+  }
+}
