@@ -1,57 +1,282 @@
 Integration notes
 =================
 
-The chip carries eight slices that abut west to east in one row. Each slice
-is a hard block with the views that ``make views`` writes: the GDS, final
-netlist, SPEF and SDC in ``build/flow/final/``, and the LEF abstract and
-Liberty at the slow, typical and fast corners in ``build/flow/views/``.
-The Liberty views are written from the ``func`` constraints, one corner a
-session, with an ideal edge at the clock ports.
+The chip carries eight ``pds_slice`` blocks that abut west to east in one
+row. Each slice is a flat hard block of 312.576 x 142.080 um with ten SRAM
+macros inside, two clocks and a 256-bit stripe bus that runs straight
+through it, so a slice's east edge meets the next slice's west edge without
+any routing between them. The figures below come from the database of run
+011 unless a section says otherwise. What each port does is in "Eriskay-PDS
+slice: interface".
 
-Abutment and pins
------------------
-
-The west edge carries ``stripe_in_data`` and the east edge
-``stripe_out_data``, bit for bit at the same heights, so a slice's
-``stripe_out_data[k]`` meets the next slice's ``stripe_in_data[k]`` without
-a route. No other pin is on those edges. The shot input, ``core_clk`` and
-``core_rst_n`` are on the north edge, the dose output on the south edge, and
-``stripe_clk`` on the south edge near the west end. The scan pins are split
-between north and south.
-
-The die width is a whole multiple of 0.256 um, so every fourth M7 track,
-counted from the die's left edge (x = 0.016 + 0.064 k um, k divisible by 4),
-lies on the same chip grid in every slice. Those tracks are free over the
-whole slice for the chip's own routes.
-
-Clocks and reset
+Outline and pins
 ----------------
 
-``core_clk`` (943 ps) and ``stripe_clk`` (1,250 ps) are unrelated. Nothing in
-the slice crosses between them, so the chip can skew or stop either one. The
-port budgets count from the mean clock arrival at the slice's port
-registers; the chip's clock tree must deliver each clock to the pin with the
-insertion delay that the Liberty view states.
+The die origin is the lower-left corner. Every signal pin sits on the die
+edge and reaches 0.084 um (north and south, M5) or 0.240 um (west and east,
+M4 and M6) into the block.
 
-``core_rst_n`` can be asserted and released at any time. It must stay low for
-at least four ``core_clk`` cycles. The stripe has no reset and keeps passing
-data through a core reset.
+==============  ========================================  =====  ==========================================
+edge            pins                                      layer  position (um from the origin)
+==============  ========================================  =====  ==========================================
+north           ``shot_in_valid``, ``shot_in_ready``,     M5     x 97.3 to 117.2
+                ``shot_in_data[64:0]``, ``[127:124]``
+north           ``shot_in_data[123:65]`` (unread)         M5     x 306.2 to 311.7
+north           ``core_rst_n``                            M5     x 157.068
+north           ``core_clk``                              M5     x 273.324
+north           ``scan_en``                               M5     x 291.852
+north           ``scan_in[3:0]``, ``scan_out[3:0]``       M5     x 97.0 to 248.1 (table in Scan)
+south           ``dose_out_valid``, ``dose_out_ready``,   M5     x 148.5 to 182.3
+                ``dose_out_data[127:0]``
+south           ``stripe_clk``                            M5     x 2.604
+south           ``scan_in[7:4]``, ``scan_out[7:4]``,      M5     x 3.2 to 309.8 (table in Scan)
+                ``stripe_scan_in``, ``stripe_scan_out``
+west            ``stripe_in_data[127:0]``                 M4     y = 2.124 + 0.096 k for bit k
+west            ``stripe_in_data[255:128]``               M6     y = 2.128 + 0.128 (k - 128) for bit k
+east            ``stripe_out_data[127:0]``                M4     same heights as ``stripe_in_data``
+east            ``stripe_out_data[255:128]``              M6     same heights as ``stripe_in_data``
+==============  ========================================  =====  ==========================================
+
+Because bit k of ``stripe_out_data`` stands at the same height as bit k of
+``stripe_in_data``, abutment connects the stripe of one slice to the next.
+The first slice's ``stripe_in_data`` and the last one's ``stripe_out_data``
+are routed by the chip.
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` and ``stripe_clk`` are unrelated. No path in the slice crosses
+between them, so the chip can skew or stop either one.
+
+===============  ============  ============  ==================  =================
+clock            func period   shift period  setup uncertainty   hold uncertainty
+===============  ============  ============  ==================  =================
+``core_clk``     943 ps        10 ns         28 ps               8 ps
+``stripe_clk``   1,250 ps      10 ns         38 ps               8 ps
+===============  ============  ============  ==================  =================
+
+The budgets count from the mean arrival of the clock at the slice's port
+registers, not from the clock pin. An input budget is the latest time after
+that edge at which the chip may present new data at the pin, and an output
+budget is the time the chip may take from the pin to its own register. The
+earliest change is 0 ps for every port, so the chip must hold each input
+until the slice's port registers have seen the edge. Sign-off assumes a
+BUFx4_ASAP7_75t_L driver and a 10 fF load at every port.
+
+=======================================  ============  ====================
+ports                                    clock         budget in func
+=======================================  ============  ====================
+``shot_in_valid``, ``shot_in_data``      core_clk      input 425 ps
+``shot_in_ready``                        core_clk      output 425 ps
+``dose_out_ready``                       core_clk      input 380 ps
+``dose_out_valid``, ``dose_out_data``    core_clk      output 380 ps
+``stripe_in_data``                       stripe_clk    input 690 ps
+``stripe_out_data``                      stripe_clk    output 625 ps
+``scan_in``, ``scan_out``                core_clk      377.2 ps (40%)
+``stripe_scan_in``, ``stripe_scan_out``  stripe_clk    500 ps (40%)
+=======================================  ============  ====================
+
+In shift every port gets 40% of the 10 ns period. ``core_rst_n`` has no
+budget against a clock. Its wire to the first synchronizer stage is bounded
+to 470 ps and it has no hold check, so the chip can drive it from anywhere.
+
+The Liberty models count from the clock pins instead. Inside the slice the
+clock trees add the insertion delay below, so the chip's tree must bring
+each clock to the slice's pin that much earlier than to its own registers
+for both to see the same edge. The last column is the latest
+clock-to-output time of any output at a 10 fF load, counted from the pin.
+
+======  ======================  ======================  ===================================
+corner  ``core_clk`` insertion  ``stripe_clk`` insert.  latest output
+======  ======================  ======================  ===================================
+SS      220.6 to 295.3 ps       162.6 to 191.3 ps       539.8 ps (``dose_out_data[53]``)
+TT      174.5 to 231.0 ps       129.6 to 154.6 ps       395.5 ps (``dose_out_valid``)
+FF      147.4 to 195.9 ps       110.5 to 133.6 ps       321.2 ps (``dose_out_valid``)
+======  ======================  ======================  ===================================
+
+Note that the input hold times in the models are large (up to 201.1 ps for
+``dose_out_ready`` at SS), because the clock reaches the port registers
+that much after the pin. Once the chip's tree is balanced to the insertion
+delay, they are ordinary register-to-register hold checks.
+
+Reset
+-----
+
+``core_rst_n`` is active low and asynchronous. A two-stage synchronizer on
+``core_clk`` asserts and releases it on clock edges, so it can be asserted
+and released at any time. It must stay low for at least four ``core_clk``
+cycles (two for the synchronizer, one for the handshake stage and one for
+the logic and clock gates).
+
+==========================  ===========================================================
+time                        what the ports show
+==========================  ===========================================================
+first two edges after fall  a beat can still move, and it belongs to the discarded window
+from the third edge on      ``shot_in_ready`` and ``dose_out_valid`` low
+while low                   both stay low, and no beat moves
+after the rise              ``shot_in_ready`` high by the fourth edge, parameters at
+                            their reset values, kernel tables unchanged
+at all times                ``stripe_out_data`` follows ``stripe_in_data``
+==========================  ===========================================================
+
+A reset discards the open window and its counts. The stripe has no reset
+and keeps passing data through a core reset.
 
 Scan
 ----
 
-The slice has eight core chains and two stripe chains, with one shared
-``scan_en``. In shift both clocks run at 10 ns. The chains use scan flops with
-only an inverted output, so every flop of a chain inverts. ``make
-scan-sim`` traces each chain's length and inversion from the final netlist
-and shifts it.
+The slice has eight core chains on ``core_clk`` and two stripe chains on
+``stripe_clk``, one for each stripe register stage, with a shared
+``scan_en``. The reset synchronizer's two flops are off the chains. The
+lengths below were traced on the final netlist and shifted by ``make
+scan-sim`` in run 011.
 
-Power
+==========  ============================  ============================  ============  =======  =========
+chain       in (edge, x um)               out (edge, x um)              clock         flops    output
+==========  ============================  ============================  ============  =======  =========
+core 0      ``scan_in[0]`` N 96.972       ``scan_out[0]`` N 98.796      core_clk      1,477    inverted
+core 1      ``scan_in[1]`` N 125.004      ``scan_out[1]`` N 154.572     core_clk      1,477    inverted
+core 2      ``scan_in[2]`` N 154.860      ``scan_out[2]`` N 223.116     core_clk      1,477    inverted
+core 3      ``scan_in[3]`` N 223.692      ``scan_out[3]`` N 248.076     core_clk      1,477    inverted
+core 4      ``scan_in[4]`` S 77.772       ``scan_out[4]`` S 108.108     core_clk      1,476    not inverted
+core 5      ``scan_in[5]`` S 115.308      ``scan_out[5]`` S 146.892     core_clk      1,477    inverted
+core 6      ``scan_in[6]`` S 156.396      ``scan_out[6]`` S 176.364     core_clk      1,477    inverted
+core 7      ``scan_in[7]`` S 218.892      ``scan_out[7]`` S 259.788     core_clk      1,477    inverted
+stripe 0    ``stripe_scan_in[0]``         ``stripe_scan_out[0]``        stripe_clk    256      not inverted
+            S 3.180                       S 9.420
+stripe 1    ``stripe_scan_in[1]``         ``stripe_scan_out[1]``        stripe_clk    256      not inverted
+            S 301.932                     S 309.804
+==========  ============================  ============================  ============  =======  =========
+
+To shift, hold ``core_rst_n`` high, set ``scan_en`` to 1 and run both clocks
+at 10 ns. Each rising edge moves every chain by one flop, so the bit
+presented at a chain's input comes out after as many edges as the chain has
+flops. The scan flops have only an inverted output, so every flop inverts
+and a chain of odd length returns its input inverted. Both modes hold
+``scan_en`` constant, so its own paths are not timed. Change it only while
+the clocks are stopped.
+
+Power grid
+----------
+
+This section describes the grid that the power-grid stage builds now. It
+has been placed once (run 012) and not yet routed. Run 011 had an earlier
+grid, with 0.096 um M9 straps only and M8 over the macros only.
+
+The cells' rails run on M1 and M2 along every row. Above them the grid has
+two layers.
+
+=================  ==============================================================
+layer              shapes
+=================  ==============================================================
+M8 (horizontal)    a 0.192 um strap over every rail, of the rail's own net,
+                   ending 0.5 um short of each end of the rail, and one over
+                   every M4 supply pin of each macro
+M9 (vertical)      in every 5.12 um, for each net, a pair of 0.096 um fingers
+                   0.256 um apart and one 0.8 um strap in the gap between the
+                   pairs, 0.7 um from the fingers
+=================  ==============================================================
+
+The fingers sit between two reserved M7 tracks and carry single-cut via
+stacks from the rails and from the macros' M4 supply pins, so no stack
+lands on a reserved track. A rail's stack passes through the M8 strap of
+its own net and joins it there. The wide M9 straps meet only the M8
+straps, through rows of V8 cuts 0.114 um apart, so none of their stacks
+comes near M7. The block's supply pins are the M9 fingers and, from the
+final stage on, the wide M9 straps as well.
+
+The static IR analysis feeds each net where the chip's grid would: bumps on
+a 50 um grid, VDD and VSS offset by half a pitch in x, each over a 16 um
+pad, with every M9 strap of the net under a pad fed at the bump's height.
+Each SRAM is assumed to draw 4 mW, which is an estimate. The specification's
+limit is 3% per rail (21 mV at 0.7 V). On the earlier grid, run 011 gave
+27.4% on VDD and 26.6% on VSS, worst at the lane table macros near the west
+and east edges, which is why the grid was redesigned. On run 012's
+placement the project's own estimate (``make place-ir``, at twice the
+workload's power) read 5.70% on VDD and 17.48% on VSS, worst in the lane 2
+channel; the grid is not final.
+
+That drop is only the slice's share, from the feed points down to the
+cells. The chip's own drop from the bumps down to the feed points comes on
+top of it and must be budgeted at the chip level. Note that the slice is
+not a whole number of bump pitches wide (312.576 um in run 011), so in the
+row of eight the bumps fall at another place on each slice, and the chip
+must repeat the analysis with its own bump positions.
+
+Routing over the slice
+----------------------
+
+M7 tracks run at x = 0.016 + 0.064 k um from the slice's west edge. Every
+fourth track (k divisible by 4, x = 0.016 + 0.256 m um, 1,221 tracks) is
+kept free of every shape of the slice, supply included, for the chip's
+routes. The die width is 1,221 x 0.256 um, so those tracks continue on one
+grid across all eight slices.
+
+The chip may route straight M7 wires of minimum width (0.032 um) on the
+reserved tracks, across the slice from north to south. Nothing else may
+run over the slice: M1 to M6 and M8 are blocked whole, and the slice's own
+M7 wires may stand on the neighbouring tracks, so a wider wire would break
+spacing. On M9 the chip connects only to the supply pins. The abstract
+LEF says the same: its M7 obstructions leave a 0.096 um gap around each
+reserved track and carry a design-rule width of 0.032 um, so a router keeps
+minimum spacing to them.
+
+Views
 -----
 
-The slice's grid ends on M8 (horizontal) and M9 (vertical) straps, which the
-chip grid feeds from above. The static IR-drop limit of 3% per rail applies to
-the drop inside the slice, fed at the points where the chip grid would feed
-the M9 straps. The chip's own drop down to those points comes on top and must
-be budgeted at the chip level. The SRAM power in the IR analysis is an
-estimate of 4 mW per macro.
+``make views`` writes every view from the final database of one run. The
+abstract and the timing models are also committed in ``views/``, from the
+run 011 database, and ``make views-check`` (and sign-off) compares them
+with the ones just built.
+
+======================================================  ======================================================
+view                                                    use
+======================================================  ======================================================
+``build/flow/final/pds_slice.gds``                      layout for the chip GDS, in which the fakeram macros
+                                                        are empty cells for the memories' own layout
+``build/flow/final/pds_slice.v``                        final netlist, for flat timing and LVS of the chip
+``build/flow/views/pds_slice_slow.spef``,               parasitics for flat timing at the slow and fast
+``pds_slice_fast.spef``                                 corners (the kit has one extraction rule set, so
+                                                        both hold the same extraction)
+``build/flow/views/pds_slice.func.sdc``,                the slice's constraints of each mode as the layout
+``pds_slice.shift.sdc``                                 resolves them, for checking the slice inside flat
+                                                        chip timing
+``views/pds_slice.lef``                                 abstract for the chip floorplan and routing
+``views/pds_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``    timing models for block-level chip timing
+======================================================  ======================================================
+
+The Liberty models are written in func mode, one corner a session, from the
+func SDC without its driving cell, so every input has an ideal edge and the
+chip adds its own drivers. They give a setup and hold time for each input
+and a clock-to-output table for each output, each against its own clock,
+and the insertion delay of both clocks. ``scan_en`` and the 59 unread bits
+of ``shot_in_data`` have no arcs, and shift mode has no model.
+write_timing_model sets the SDC's derates aside, so the models carry none
+and the chip must apply its own. For example, at TT in run 011 the model gives
+``dose_out_valid`` 378 ps after the clock pin at no load, where the slice's
+own timing gives 379 ps without the 5% derate and 401 ps with it. Hold
+inside the slice is only +1.8 ps at FF (run 011), so where the chip's hold
+margins are thin, flat timing with the netlist and SPEF is the reference.
+
+Not signed off
+--------------
+
+Run 011 gave SIGNOFF FAIL. These items are open:
+
+* The static IR drop is 27.4% on VDD and 26.6% on VSS, against 3%.
+* 386 pins are over the 320 ps slew limit at SS, and 11 ports meet logic
+  without a buffer (``core_rst_n``, ``dose_out_valid`` and the scan outputs
+  among them), so those pins show internal loads and drivers to the chip.
+* The router left three M4 spacing markers, one at each lane's
+  ``u_table_y`` macro.
+* One register clock pin has 72.8 ps of slew at TT, against 60 ps.
+* The RTL compare of the final netlist can't match registers by name.
+  Equivalence with the synthesized netlist and every gate-level bench run
+  pass.
+* Two of the slice's own rules fail in the routed layout, with 66.32 um of
+  clock trunk wire below M6 and 973 of 22,533 pin-dense cells without
+  padding. The third, no shape on a reserved M7 track, holds (0 of 155,328
+  M7 shapes).
+
+``make rule-report`` writes all three rules of the final layout in one
+report.

@@ -408,23 +408,40 @@ while the stripe crosses from west to east along the south edge.
 .. code-block:: text
 
     north: shot input, core_clk, core_rst_n, scan
-   +-------------------------------------------------------------------------+
-   |        ingest band (input register, binning, store writes)              |
-   | Tx |lane0|lane1| Tx |  | B0 |gather| B1 |  | D0 |hazard| D1 | | Tx |lane2|lane3| Tx |
-   | Ty |     |     | Ty |  |    | dir  |    |  |    |update|    | | Ty |     |     | Ty |
-   |        egress, stripe repeaters                                          |
-   | stripe stage 1                                          stripe stage 2   |
-   +-------------------------------------------------------------------------+
+   +---------------------------------------------------------------------------+
+   |        ingest band (input register, binning, store writes)                |
+   | B0 | gather | B1 || T1 | lane1 | T0 | lane0 | D0 | hazard | D1 | lane2 | T2 |   |
+   |    |  dir   |    ||    |       |    |       |    | update |    |       |    |   |
+   |        egress, stripe repeaters                                           |
+   | stripe stage 1                                            stripe stage 2  |
+   +---------------------------------------------------------------------------+
     south: dose output, stripe_clk near the west end, scan
 
-* The four store macros (84 um tall) stand in the middle in facing pairs. The
-  binned stores' pins face the gather channel between them, and the dose
-  stores' pins face the hazard and update channel. Each lane's two table
-  macros stand in a column at the lanes' outer side with their pins toward
-  the lane logic, and the outer columns sit flush with the core edge. Macros
-  are placed in R0 or MY only, so that their M4 pins stay on a vertical edge.
+* The dose stores stand in the middle with their pins toward the hazard and
+  update channel between them. The lanes stand against the dose stores'
+  backs, lane 0 to the west and lane 2 to the east, and lane 1 one column
+  further west. The one-cycle forwarding path from the registered dose data
+  to the lane operand registers then crosses one store width (16.7 um), where
+  the first row order (lanes at the die ends, gather between them and the
+  dose stores) made it cross about 66 um of macros and channels.
+* The binned stores stand at the west end in a facing pair, pins toward the
+  gather channel, and B0 sits flush with the west core edge. Gather's issue
+  path to the lanes is registered, so it can take the longer way.
+* Each lane's two tables stand in a column with their pins toward the lane
+  logic, the y table at the bottom of the macro row and the x table above it
+  with a gap of one halo, so the upper table's pins stay clear of the lower
+  table's obstruction. Tables draw about 11 uW/um2 against under 1 for the
+  logic, so none sits at a die edge. A strip of 20 um east of the last table
+  column holds logic and is long enough for its rows to get taps.
+* Macros are placed in R0 or MY only, so that their M4 pins stay on a
+  vertical edge. Their origins sit on the site grid in x and, in y, on a
+  multiple of 2.16 um, which is a row boundary and puts the M4 pins on M4
+  tracks.
+* The channel widths follow the cell area of the units in each channel. Back
+  to back macros stand two halos (4 um) apart.
 * The stripe band is about 20 um tall along the south edge. Stage 1 sits in
-  a fenced region at its west end and stage 2 in one at its east end. This
+  a fenced region at the band's west end and stage 2 in one at its east end,
+  each holding its 256 registers with the inverters on their pins. This
   keeps the stripe out of the paths from the stores to the lanes.
 * The west and east edges carry only the 256 stripe pins each, at equal
   heights, because slices abut west to east. Every other pin is on the north
@@ -433,20 +450,28 @@ while the stripe crosses from west to east along the south edge.
 Sizes
 ~~~~~
 
-The macros take 8,427 um2 (four 16.72 x 84 um stores and eight
-8.36 x 42 um tables). The cells were estimated at 6,300 um2 with padding, so
-50% starting utilization needs about 29,500 um2 of core. With the die 2.2
-times as wide as tall, that gives a die of about 259 x 118 um. The die width
-is a whole multiple of 0.256 um (four M7 pitches), so the reserved tracks of
-abutted slices stay on one chip grid. The flow derives the outline from the
-synthesized cell area, and the figures of each run are in ``runs/``.
+The macros take 7,725 um2 (four 16.72 x 84 um stores and six 8.36 x 42 um
+tables at three lanes). The cells were first estimated at 50,000 and
+6,300 um2 with padding. The first synthesis gave about 95,000 cells at three
+lanes, because gather's pair queues, the bin directory and the shared
+scaling stage are larger than estimated, and because synthesis kept the
+hierarchy, which left a tie cell for every constant passed between units and
+a buffer on every pass-through net. The planned size is therefore corrected
+to about 100,000 cells. Synthesis now flattens the design, which propagates
+those constants and removes the pass-through buffers. The cell count of each
+run is in ``runs/``.
 
-Routing and the grid
-~~~~~~~~~~~~~~~~~~~~
+The floorplan derives the outline from the synthesized cell area: the
+narrowest die, 2.2 times as wide as tall and a whole multiple of 0.256 um
+wide (four M7 pitches, so the reserved tracks of abutted slices stay on one
+chip grid), whose core holds the cells with padding, the macros and the
+taps at 50% utilization. It never exceeds the outline of RTL freeze,
+312.576 x 142.080 um (44,410.8 um2), which is a goal of the limits.
 
-Signals route on M1 to M7. The grid's straps are on M8 (horizontal) and M9
-(vertical), joined by via stacks to the cells' M1 and M2 rails and to the
-macros' M4 supply pins. M7 tracks sit at x = 0.016 + 0.064 k um from the
+Routing
+~~~~~~~
+
+Signals route on M1 to M7. M7 tracks sit at x = 0.016 + 0.064 k um from the
 die's left edge. Every track with k divisible by 4 is blocked over the whole
 die for every shape, supply included, and keeps free for the chip's routes
 over the slices. Via stacks land on M7 only between reserved tracks.
@@ -461,14 +486,49 @@ The tree builder would put them on a tree of their own, which arrived up to
 120 ps away from the flops in run 008, so they are taken off before the
 tree is built. Each then gets its own BUFx8 beside its clock pin, driven by
 the branch that feeds the nearest register leaf buffer of the same clock
-gate. Leaf clusters hold at most 16 sinks within 20 um, which keeps the
-stripe stages, spread along a 20 um band across the whole die, within a few
-picoseconds of each other.
+gate. Leaf clusters hold at most 16 sinks within 20 um, which keeps each
+stripe stage, fenced in its corner of the stripe band, within a few
+picoseconds of its own registers.
 
-For the IR analysis the chip feeds each supply from bumps on a 50 um grid,
-VDD and VSS offset by half a pitch in x, each bump over a 16 um pad. Every
-M9 strap of the net under a pad is a feed point at the bump's height. Each
-macro is assumed to draw 4 mW, an estimate, as the limits state.
+Power grid
+~~~~~~~~~~
+
+The grid is sized from a budget of the static drop, 3% of 0.7 V (21 mV) on
+each rail.
+
+* Supply current. The sustained workload of run 011 drew 70.0 mW, 39.2 of it
+  in the ten macros (each assumed at 4 mW, an estimate), so the slice draws
+  about 100 mA. The chip feeds each supply from bumps on a 50 um grid, VDD
+  and VSS offset by half a pitch in x, each bump over a 16 um pad. Every M9
+  strap of the net under a pad is a feed point at the bump's height. A bump
+  then serves about 2,500 um2 and 5.6 mA.
+* Sheet resistance. M8 and M9 are taken at 0.40 ohm a square, the value of
+  M7 in the platform's wire RC (the platform gives M8 and M9 none). A cut of
+  V8 is 6.3 ohm and a full stack from the rails to M9 about 100 ohm.
+* Budget. The drop splits into the spread across M9 towards the bump rows
+  (about 8 mV), the spread across M8 towards the M9 straps (about 3 mV), the
+  macro pins and their stacks (about 4 mV) and the rails and their stacks
+  (about 2 mV), with the rest kept as margin.
+* M8. Every rail has an M8 strap of its own net right above it, 0.192 um
+  wide, so each net has 36% of M8 (1.1 ohm a square across the core). A
+  rail's stacks pass through its own strap and join it, while the other
+  net's stacks pass beside it. The straps stop short of the macro halos.
+  Over each macro an M8 strap lies on every M4 supply pin of the same net,
+  so the macro's stacks join it in the same way.
+* M9. In every 5.12 um each net has a pair of 0.096 um fingers a reserved
+  track pitch apart and one 0.8 um wide strap, so each net has 19% of M9
+  (2.1 ohm a square along the core). The fingers carry the stacks from the
+  rails and from the macros' M4 supply pins, one cut a crossing, centred
+  between two reserved tracks. The wide straps stand in the gaps between
+  finger pairs, 0.7 um from the fingers (M9 wants 0.5 um beside a strap that
+  wide), and meet only the M8 straps, through a row of seven V8 cuts 0.114 um
+  apart at each crossing, so no stack of theirs comes near M7. Over an
+  8.36 um table each net has at least one finger pair, so every macro supply
+  pin gets at least two stacks.
+
+The placed design is analysed with these feed points and macro powers before
+the clock tree is built (``make place-ir``), and routing starts only when the
+drop there is under 3%. The figures of each run are in ``runs/``.
 
 Timing budget
 -------------

@@ -21,9 +21,12 @@ same case::
         srcs: inst:g_lane\[0\].u_lane/u_table_y/u_macro net:g_lane\[0\].u_lane/table_rdata\[0\]
         bbox = (9.4160, 80.1600) - (9.4400, 80.2080) on Layer M4
 
-The wire of ``table_rdata[0]`` leaves the pin of ``u_table_y`` too close to
-the macro's own M4 obstruction. The ``u_table_x`` macros, placed the other
-way up, have no marker. The three stand as the routing miss of this run.
+Correction (written with run 012): the record first blamed a wire leaving
+``u_table_y`` and called ``u_table_x`` flipped. In fact ``u_table_x`` sits
+directly on top of ``u_table_y`` in the same orientation, so its
+``rd_out[0]`` pin, 0.048 um above its lower edge, meets ``u_table_y``'s M4
+obstruction at the seam (y = 80.14 um). The three markers stand as the
+routing miss of this run.
 
 ==================================  ===============  ===============
 figure                              global route     final, extracted

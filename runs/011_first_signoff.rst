@@ -49,8 +49,10 @@ The misses and their causes:
   data nets that global-route estimates had within it.
 * Ports. core_rst_n, dose_out_valid and the scan outputs meet logic or a
   flop directly.
-* Routing. One M4 spacing marker in each lane, where ``table_rdata[0]``
-  leaves the ``u_table_y`` macro beside its obstruction (run 010).
+* Routing. One M4 spacing marker in each lane, where the ``rd_out[0]`` pin
+  of ``u_table_x``, which sits directly on top of ``u_table_y`` in the same
+  orientation, meets ``u_table_y``'s obstruction at the seam (corrected
+  with run 012; the first text blamed a wire leaving ``u_table_y``).
 * Clock slew. ``g_lane[0].u_lane/product[4]`` hangs on a branch net driven
   by a BUFx12f, so upsizing does not help. The tree needs a leaf there.
 * rtl. The compare could not match 5,421 registers by name, left 223
@@ -81,7 +83,9 @@ memory ran out in its detailed routing. Run again alone, it buffered 17
 ports (a wider net than the 11 that sign-off names), inserted 13 slew
 buffers and cleared the wires of 182 nets, 3 of them with markers, but the
 router stopped on ``checkConnectivity break`` for 886 nets, clock leaves
-among them, whose wires had not been cleared. The nets that detailed
-placement moved are found by comparing locations, and that misses nets whose
-pins moved with a resized or swapped cell. The final views therefore still
+among them, whose wires had not been cleared. The stage found the
+changed nets by comparing each cell's location and master only, so a cell
+flipped in place or a pin reconnected on an unmoved cell kept its old wire
+(corrected with run 012; the first text blamed resized cells, whose masters
+the compare does see). The final views therefore still
 come from the routing stage, and none of these figures include the ECO.

@@ -8,108 +8,133 @@ out on a second 128-bit stream. A 256-bit stripe bus passes through it on its
 own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 (`core_clk`, 943 ps) and 800 MHz (`stripe_clk`).
 
-![routed layout](runs/layout.png)
+![routed layout of run 011](runs/layout.png)
 
 ## Status
 
-Not signed off: the first full sign-off run (run 011 in `runs/`) gives
-SIGNOFF FAIL. Timing closes in both modes at every corner, and DRC, LVS,
-equivalence with the synthesized netlist, gate-level simulation, crossings,
-power, grid and antenna checks pass. The static IR drop, slew, port buffers,
-three routing markers, one clock pin's slew and the RTL compare are open,
-each in `signoff/pending` with its figure. Layout figures come from the
-flow of commit 9021d41 (runs 010 and 011); RTL figures from commit 705dac8,
-which is also the frozen RTL.
-
-From the summary that `make signoff` wrote for run 011:
+**Not signed off.** The last full sign-off run is run 011 (flow of commit
+9021d41), which gave SIGNOFF FAIL. Its verdict line, from the summary that
+`make signoff` wrote:
 
 ```
 SIGNOFF FAIL pds_slice (not signed off): 10 passed; failed: gatesim, equiv, crossings, placement, macros, grid, antenna, power, drc, lvs, corners, parasitics, slack; open: rtl, structure, routing, ir, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 ```
 
-Each check in the "failed" list failed only on its pending row, which was no
-longer needed; the rows have been removed. structure's 59 unread inputs
-(bits 123:65 of `shot_in_data`, which no beat uses) are now listed as
-allowed, and `signoff run --only structure` on the same database then
-passed. record needs `runs/signoff.csv` from a full run with `--record`.
+The checks in the "failed" list failed there because `signoff/pending` still
+held rows for them that the run no longer needed. Those rows were removed
+afterwards, but no full run has followed, so those checks are not shown to
+pass; the next full run settles them. structure passed in a run of
+`signoff run --only structure` alone after its unread inputs were listed.
+The reserved-track check gave 0 shapes on the routed layout of run 011 only
+in a hand run of the corrected check; `make signoff` has not run it since.
+
+Run 012 (flow of commit de0246c) took the closure changes to placement and
+stopped there: flat synthesis (87,051 cells), the new macro row and power
+grid, port buffers and padding in every stage. Placement missed setup by
+128.9 ps at SS, because ABC maps the flat design about 80 ps slower than one
+unit at a time, and the IR estimate at placement (at twice the workload's
+power) is 5.70% on VDD and 17.48% on VSS. Neither a clock tree, a route nor
+a sign-off run has been made on it. `runs/012_flat_synthesis_grid.rst` has
+the figures and the next steps.
+
+RTL figures come from commit 705dac8, which is also the frozen RTL.
 
 ### RTL freeze
 
 The RTL is frozen at commit 705dac8 (`rtl/`, `LANES` = 3). Later RTL
 changes need a reason from a report, a review or a failing test. The
-outline for the goals: die 312.576 x 142.080 um (44,410.8 um2, aspect 2.2),
-measured cell area 13,163.6 um2 without macros and 7,724.6 um2 of macros,
-97,083 placed cells, utilization 48.8% (run 011). Coverage (100% of lines
-and branches, two exclusions for unused state codes) runs in CI from here.
+outline of RTL freeze, 312.576 x 142.080 um (44,410.8 um2, aspect 2.2), is a
+goal of the limits (`die_area_um2` at most 44,411). The floorplan derives the
+die from the cell area at 50% starting utilization and never exceeds that
+outline; run 012 gave 305.408 x 138.822 um.
 
-| target | requirement | measured | state |
-|---|---|---|---|
-| cell count | about 50,000 | 95,523 after synthesis, 88,120 logic cells in the final netlist (run 011) | missed against the plan, within the ceiling of 100,000 |
-| SRAM macros | 12 planned, 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | `LANES` = 3 is nearest 50,000 cells (run 001) |
-| lane use, workload | at least 90% | 96.8% (bench run test=workload) | met |
-| bit exactness against the model | every case | 10 of 10 bench runs on RTL, synthesized and final netlists (gatesim, run 011) | met |
-| mutants | as locked | 27 of 30, 19 of 20 (run 011) | met; survivors listed below |
-| line and branch coverage | 90% | 100% and 100% (run 011) | met |
-| setup, func, SS / TT / FF | slack >= 0 | +11.0 / +169.7 / +238.6 ps (run 011) | met |
-| setup, shift, SS | slack >= 0 | +439.0 ps (run 011) | met |
-| hold, both modes, SS / TT / FF | slack >= 0 | +24.0 / +13.1 / +1.8 ps (run 011) | met, thin at FF |
-| port-register skew | 5% of the period or 30 ps | 11.6 ps (run 011) | met |
-| clock-pin slew at TT | at most 60 ps | 72.8 ps on 1 of 12,329 pins (run 011) | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 386 pins over 320 ps at SS (run 011) | open |
-| port buffers | a buffer at each switching port | 11 ports without one (run 011) | open |
-| static IR drop | 3% per rail | 27.4% VDD, 26.6% VSS, estimate with 4 mW per macro (run 011) | open |
-| routing | no marker | 3 M4 spacing markers (runs 010, 011) | open |
-| DRC | no class beyond a stock block | 0 (run 011) | met |
-| LVS | clean | pass, fakeram as black boxes (run 011) | met |
-| RTL compare of the final netlist | every register | 5,421 registers unmatched by name (run 011) | open |
-| SLVT share | at most 28% of instances | 0.2% in the routed layout (run 011) | met |
-| starting utilization | 50% with padding | 49.83% (run 011, floorplan check) | met |
-| clock trunk wire below M6 | zero | 66.32 um on 132 trunk nets (run 011) | open |
-| unpadded pin-dense cells | zero | 0 at placement, 973 of 22,533 in the routed layout (run 011) | open in the routed layout |
-| shapes on reserved M7 tracks | zero | 0 of 155,328 M7 shapes in the routed layout (run 011, after the check's fix) | met |
-| four-state reset simulation | no unknown control output | pass (`make fourstate`, run 011) | met |
-| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`, run 011) | met |
+The planned size is about 100,000 cells. The first estimate, 50,000, was
+low because gather's pair queues, the bin directory and the shared scaling
+stage are larger than estimated, and because hierarchical synthesis left a
+tie cell for each constant between units and a buffer on each pass-through
+net (specification, Sizes).
 
-Power in the workload is 70.0 mW, 39.2 mW of it in the macros. Macro
-timing, power and IR drop rest on the fakeram typical-only views and the
-assumed 4 mW per macro, so they are estimates.
+| target | requirement | measured | run | state |
+|---|---|---|---|---|
+| outline | die area at most 44,411 um2, aspect 2.2 | 44,410.8 um2 (run 011); 42,397 um2, 305.408 x 138.822 um (run 012) | 011, 012 | met |
+| cell count | about 100,000 (ceiling 1.5 times) | 95,523 after synthesis (run 011); 87,051 flat (run 012) | 011, 012 | met |
+| SRAM macros | 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | 001 | met |
+| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 011 | met |
+| bit exactness against the model | every case | 10 of 10 bench runs on RTL, synthesized and final netlists | 011 | met |
+| dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 011 | met |
+| stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 011 | met |
+| mutants | as locked | 27 of 30, 19 of 20 | 011 | met; survivors below |
+| line and branch coverage | 90% | 100% and 100% | 011 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +11.0 / +169.7 / +238.6 ps (run 011); -128.9 ps at SS on run 012's placement, ideal clocks | 011, 012 | met in run 011; missed at run 012's placement |
+| setup, shift, SS | slack >= 0 | +439.0 ps | 011 | met |
+| hold, both modes, SS / TT / FF | slack >= 0 | +24.0 / +13.1 / +1.8 ps | 011 | met, thin at FF |
+| port-register skew | 5% of the period or 30 ps | 11.6 ps | 011 | met |
+| clock-pin slew at TT | at most 60 ps | 72.8 ps on 1 of 12,329 pins | 011 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 386 pins over 320 ps at SS | 011 | open |
+| port buffers | a buffer at each switching port | 11 ports without one (run 011); 355 buffers inserted in run 012 | 011, 012 | open |
+| static IR drop | 3% per rail | 27.4% VDD, 26.6% VSS (run 011, sign-off); 5.70% VDD, 17.48% VSS (run 012, own placed estimate at twice the power) | 011, 012 | open |
+| routing | no marker | 3 M4 spacing markers | 010, 011 | open |
+| DRC | no class beyond a stock block | 0 beyond stock | 011 | passed in run 011 (listed failed on a stale pending row) |
+| LVS | clean | pass, fakeram as black boxes | 011 | passed in run 011 (listed failed on a stale pending row) |
+| RTL compare of the final netlist | every register | 5,421 registers' next states not proved | 011 | open |
+| SLVT share | at most 28% of instances | 0.2% (run 011, routed); 0.0% (run 012, placed) | 011, 012 | met |
+| starting utilization | 50% with padding | 49.98% (floorplan check) | 012 | met |
+| clock trunk wire below M6 | zero | 66.32 um on 132 trunk nets | 011 | open |
+| unpadded pin-dense cells | zero | 973 of 22,533 in the routed layout (run 011); 0 of 20,602 placed (run 012) | 011, 012 | open in the routed layout |
+| shapes on reserved M7 tracks | zero | 0 of 155,328 routed (run 011, hand run); 0 of 155,928 placed (run 012) | 011, 012 | met where run |
+| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 011 | met |
+| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 011 | met |
+
+Power in the workload is 70.0 mW, 39.2 mW of it in the macros (run 011).
+Macro timing, power and IR drop rest on the fakeram typical-only views and
+the assumed 4 mW per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
-- IR drop is the largest miss. The M9 straps are 0.096 um wide so that
-  their via stacks land between the reserved M7 tracks, M8 runs only over
-  the macro rows, and each macro supply pin has one via column. The grid
-  needs wider M9 straps, M8 over the whole core and more macro connections,
-  and so a new placement.
-- The ECO stage (`make eco`: port buffers, slew repair on extracted
-  parasitics, reroute of the nets with markers) stops in detailed routing
-  on broken connectivity (run 011). Its list of moved nets misses nets
-  whose pins moved with a resized cell. The final views do not use it.
-- Stitching leaves the RTL's constant driver of each scan output behind;
-  the final stage removes those 20 cells. The fix belongs in the scan
-  stitch, with the next placement.
-- The clock-tree and global-route stages legalize without the pin-dense
-  padding, and the floorplan check still reads the placement's clock
-  layers (M4 to M7), not the trunk layers (M6, M7) that the later stages use.
-- Synthesis keeps hierarchy, so constants between modules stayed as tie
-  nets (the global-route stage splits them) and flop names are not kept,
-  which leaves the RTL compare unmatched.
+- Setup at placement: flat synthesis maps about 80 ps slower than the
+  per-unit mapping of run 011 (OpenSTA on the synthesized netlists without
+  wires: +45.8 ps kept, -35.8 ps flat), and run 012's placement missed by
+  128.9 ps. The next step maps each unit on its own and flattens the mapped
+  netlist.
+- IR drop: with the new grid the VSS peak sits in the lane 2 channel. The
+  M8 straps over a macro lie on its pins and do not join the channels' M8
+  straps, so M8 across the macro row at the rail positions is next. The
+  placed estimate uses the timer's default activity (141 mW against 70.0 mW
+  in the workload).
+- The scan-enable root buffer and the clock gates' SE pins on the leaves
+  (scan stitch) came after run 012's placement, which had 2.6 ns of slew on
+  the scan-enable port net.
+- Clock trunks: the global-route guides of the trunk nets hold no wire below
+  M6 outside pin cells; the detailed router jogs on M5 around the grid's M6
+  stack pads. Not fixed.
+- The ECO stage (`make eco`) now takes its nets from its own edits and
+  places only new and resized cells, but its detailed route needs about
+  35 GB and was never run to completion; no ECO result exists.
+- The routing stage repairs on extracted parasitics and reroutes
+  incrementally only when extraction shows a miss. That path has been run
+  only with the router stubbed out.
+- Hold at FF was +1.8 ps after extraction in run 011; the hold margin is now
+  18 ps at the tree and global-route stages.
+- The committed views in `views/` come from the database of run 011.
+  `make views-check` and sign-off's rebuilt check compare them with the ones
+  just built, so they are renewed with `make views views-update` after each
+  run. The wide M9 straps become supply pins in the final stage, which
+  run 011's views do not have.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
   Mutant 111 (`self_issue` held at 0 for `shot_last_q`) is hidden only by
   the runner's all-ones start; the bench catches it from a zero start. No
   bench test can set the start state, so it stays a survivor.
-- The hand-off views (`make views`) were written once from the database of
-  run 010. No check reads them yet.
-- Hold at FF is +1.8 ps after extraction, so small changes can break it.
 - The four-state simulation runs Icarus without the concurrent assertions,
   which it can't read; the Verilator bench checks them.
 - Own checks seen to fail on a bad input: each physical check at its
   first run, the clock-trunk check on a DEF with a 50 um trunk segment on
-  M3, and the scan shift check on a cut SI pin, swapped outputs, a stuck
-  scan enable, a flop on the wrong clock and a wrong chain length.
-- CI took 20 minutes (1,208 s) on a fresh clone of commit 243d3f1, 8 of 8 steps passed.
+  M3, the scan shift check on a cut SI pin, swapped outputs, a stuck scan
+  enable, a flop on the wrong clock and a wrong chain length, the floorplan
+  check on run 012's first placement (B0 off the core edge), the padding
+  check on the run-011 clock-tree database, `views-check` on a changed
+  Liberty, and `rule-report` on a truncated DEF.
 
 ## Layout of the repository
 
@@ -123,7 +148,8 @@ assumed 4 mW per macro, so they are estimates.
 | `flow/` | Tcl flow on Yosys and OpenROAD: `lib/` procedures, `pds_slice/` stage scripts |
 | `scripts/checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
-| `runs/` | table of runs, run records, layout picture |
+| `runs/` | table of runs, run records, layout pictures |
+| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views`, run 011 database) |
 
 ## Tools
 
@@ -142,10 +168,14 @@ off. The project writes no checks of its own for what that command judges.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global route, detailed route, final database, netlist, SDC and SPEF, GDS |
-| `make views` | hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty at SS, TT and FF |
+| `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
+| `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
+| `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
+| `make views-update` | copies the built abstract and Liberty into `views/` |
+| `make rule-report` | the three product rules on the final layout, in `build/flow/final/rule_report.txt` |
 | `make scan-sim` | scan shift simulation of the final netlist through every chain |
 | `make checks-final` | the own checks on the routed layout |
-| `make signoff` | the flow to GDS, the own checks and simulations, `signoff run signoff/pds_slice.toml`, and the summary in `build/signoff/summary.md` |
+| `make signoff` | the flow to GDS, the views, the own checks and simulations, `signoff run signoff/pds_slice.toml`, and the summary in `build/signoff/summary.md`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` is the output folder; every result in it is rebuilt from the
 checkout.
