@@ -51,9 +51,13 @@ wires (OpenSTA, slow corner, func constraints) explains it::
     hierarchy kept (run 011 script)     WNS  +45.8 ps  (u_gather queue counts)
     flat, no FSM recoding (this run)    WNS  -35.8 ps  TNS -187.9 ps (lane slope registers)
     flat, FSM recoding                  WNS  -26.2 ps  TNS  -82.4 ps
+    flat, ABC run once per source file  WNS -359.2 ps  TNS -25,062.9 ps
 
 ABC maps the flat design about 80 ps slower than the same logic mapped one
-unit at a time. The next step is to map each unit on its own, as before,
+unit at a time. Cutting the flat network by the cells' source file for ABC
+was far worse, because it splits each unit's logic from that of the
+modules it instantiates and leaves 55,466 gates without a source to one
+last call. The next step is to map each unit on its own, as before,
 and flatten the mapped netlist afterwards, so that the names and constants
 of the flat netlist come with the speed of the per-unit mapping.
 
