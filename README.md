@@ -120,6 +120,9 @@ the assumed 4 mW per macro, so they are estimates.
   just built, so they are renewed with `make views views-update` after each
   run. The wide M9 straps become supply pins in the final stage, which
   run 011's views do not have.
+- CI took 1,643 s (27 minutes, above the 20 minutes aimed at) on a fresh
+  clone of commit de0246c with an empty HOME, 8 of 8 steps passed; the
+  untimed placement took 881 s and the function checks 546 s.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
