@@ -523,8 +523,15 @@ each rail.
   pins, the channel between D1 and T2 was fed through M9 alone from beyond
   the macro row (17.48% on VSS in run 012). Over a macro the stacks stand on
   its M4 supply pins, whose heights don't follow the rails, so a strap is cut
-  where it would come within 0.05 um of a stack pad of the other net, and
-  the macro's stacks join the straps of their own net that they meet.
+  where it would come within 0.05 um of a stack pad of the other net. The
+  macro's stacks join the straps of their own net that they meet where
+  their 0.04 um pads lie within the strap. A pad that stands partly beyond
+  its own strap, or beside it nearer than 0.05 um, would leave a step of 2
+  to 26 nm in the merged shape or a gap under the spacing rule (M8.L.1 and
+  M8.S.1 over the lane tables in run 013), so the strap is cut around it
+  too. Pads in a row nearer than 46 nm (M8.S.3) are joined into one shape
+  first, and rows are not joined further, since a 0.04 um shape of 0.4 um
+  or more breaks M8.W.3.
 * M9. In every 5.12 um each net has a pair of 0.096 um fingers a reserved
   track pitch apart and one 0.8 um wide strap, so each net has 19% of M9
   (2.1 ohm a square along the core). The fingers carry the stacks from the
@@ -532,7 +539,10 @@ each rail.
   between two reserved tracks. The wide straps stand in the gaps between
   finger pairs, 0.7 um from the fingers (M9 wants 0.5 um beside a strap that
   wide), and meet only the M8 straps, through a row of six V8 cuts 0.114 um
-  apart at each crossing, so no stack of theirs comes near M7. Over an
+  apart at each crossing, so no stack of theirs comes near M7. The wide
+  straps end at the core's edges, so the strap over the lowest and the
+  highest rail gets no cuts: their M9 enclosure would stand 20 nm beyond
+  the strap's end (M9.L.1 at the south edge in run 013). Over an
   8.36 um table each net has at least one finger pair, so every macro supply
   pin gets at least two stacks.
 

@@ -78,11 +78,14 @@ foreach net_name {VDD VSS} {
 # Shapes on M8 of each net before the straps: pdngen's stack pads, as
 # vias with M8 as a layer and as the pads that it adds for the minimum
 # area
-proc m8_shapes {net} {
+proc m8_shapes {net {with_vias 1}} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
+        if {!$with_vias} {
+          continue
+        }
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
           set via [$box getTechVia]
@@ -98,11 +101,17 @@ proc m8_shapes {net} {
   }
   return $boxes
 }
+# (a via's box is its outline on all its layers, so the own net's pads are
+# taken from the wires alone)
 set pads [dict create]
+set own_pads [dict create]
 foreach net_name {VDD VSS} {
   dict set pads $net_name [m8_shapes [$block findNet $net_name]]
+  dict set own_pads $net_name [m8_shapes [$block findNet $net_name] 0]
 }
 
+set pad_join [um $m8_pad_join]
+set joined [dict create]
 set straps 0
 set cut_straps 0
 foreach net_name {VDD VSS} other_name {VSS VDD} {
@@ -118,6 +127,48 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
       if {[lindex $heights $index] > $low} {
         dict lappend cuts $index [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
       }
+    }
+  }
+  # A pad of the strap's own net that lies within the strap's height merges
+  # with it. One that stands partly beyond it, or beside it nearer than the
+  # clearance, would leave a step of a few nanometres in the merged shape or
+  # a gap under the spacing rule (M8.L.1 and M8.S.1 over the lane tables,
+  # run 013). Such pads stand in rows, a few nanometres apart, at the
+  # macros' supply pins: each row of pads on one band of heights, with gaps
+  # under m8_pad_join, is joined into one rectangle, and a strap that it
+  # doesn't lie within is cut around it, as around the other net's pads.
+  # The rectangle keeps its own stacks to M9.
+  set rows [dict create]
+  foreach pad [dict get $own_pads $net_name] {
+    lassign $pad x0 y0 x1 y1
+    set low [expr {$y0 - $clearance - $strap_half}]
+    set high [expr {$y1 + $clearance + $strap_half}]
+    set index [expr {max(0, [lsearch -bisect -integer $heights [expr {int(floor($low))}]])}]
+    for {} {$index < [llength $heights] && [lindex $heights $index] < $high} {incr index} {
+      if {[lindex $heights $index] > $low} {
+        dict lappend rows [list $index $y0 $y1] [list $x0 $x1]
+      }
+    }
+  }
+  foreach key [dict keys $rows] {
+    lassign $key index y0 y1
+    set y [lindex $heights $index]
+    set spans {}
+    foreach span [lsort -integer -index 0 [dict get $rows $key]] {
+      lassign $span x0 x1
+      if {[llength $spans] > 0 && $x0 - [lindex $spans end 1] < $pad_join} {
+        lset spans end 1 [expr {max([lindex $spans end 1], $x1)}]
+      } else {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    if {$y0 >= $y - $strap_half && $y1 <= $y + $strap_half} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span x0 x1
+      dict lappend cuts $index [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+      dict set joined [list $net_name $x0 $y0 $x1 $y1] 1
     }
   }
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
@@ -156,7 +207,13 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
     incr index
   }
 }
-puts "pdn: $straps M8 strap pieces at the rail heights, $cut_straps straps cut around stack pads"
+set joined_rows 0
+foreach row [dict keys $joined] {
+  set swire [odb::dbSWire_create [$block findNet [lindex $row 0]] ROUTED]
+  odb::dbSBox_create $swire $m8 {*}[lrange $row 1 end] STRIPE
+  incr joined_rows
+}
+puts "pdn: $straps M8 strap pieces at the rail heights, $cut_straps straps cut around stack pads, $joined_rows rows of own stack pads joined"
 
 # Wide M9 straps
 # A wide strap of each net stands in every gap between two finger pairs,
@@ -171,6 +228,14 @@ set core [$block getCoreArea]
 set wide_half [um [expr {$m9_wide_width / 2}]]
 set cut_pitch [um $m89_cut_pitch]
 set cuts [expr {int(($m9_wide_width - 0.2) / $m89_cut_pitch) + 1}]
+# A crossing gets cuts only where the cut's M9 enclosure lies within the
+# wide strap, which ends at the core's edges: the lowest strap's cuts stood
+# 20 nm below the strap's end (M9.L.1 at the south edge, run 013).
+set via_reach 0
+foreach box [$via getBoxes] {
+  set via_reach [expr {max($via_reach, abs([$box yMin]), abs([$box yMax]))}]
+}
+set edge_crossings 0
 set wide 0
 foreach net_name {VDD VSS} shift [list $m9_wide_shift [expr {$m9_wide_shift + $m9_pitch / 2}]] {
   set net [$block findNet $net_name]
@@ -191,13 +256,17 @@ foreach net_name {VDD VSS} shift [list $m9_wide_shift [expr {$m9_wide_shift + $m
       if {$left > $center - $wide_half || $right < $center + $wide_half} {
         continue
       }
+      if {$y - $via_reach < [$core yMin] || $y + $via_reach > [$core yMax]} {
+        incr edge_crossings
+        continue
+      }
       for {set cut 0} {$cut < $cuts} {incr cut} {
         odb::dbSBox_create $swire $via [expr {round($center + ($cut - ($cuts - 1) / 2.0) * $cut_pitch)}] $y STRIPE
       }
     }
   }
 }
-puts "pdn: $wide wide M9 straps"
+puts "pdn: $wide wide M9 straps, $edge_crossings crossings at the core's edges left without cuts"
 
 save_stage pdn
 

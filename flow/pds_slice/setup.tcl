@@ -98,6 +98,9 @@ set m8_trim 0.5
 set m8_stack_clearance 0.05
 # shortest M8 strap piece kept between two cuts
 set m8_shortest 0.4
+# Stack pads of one net in a row nearer than M8.S.3 allows (46 nm between
+# two short ends) are joined into one shape
+set m8_pad_join 0.046
 set m9_pitch 5.12
 set m9_finger_width 0.096
 set m9_wide_width 0.8
