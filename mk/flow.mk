@@ -47,7 +47,7 @@ FLOW_SYNTH_SETTINGS := design flavors macro_masters slow_libs synth_period_ps do
 	tie_high tie_low synth_buffer
 
 $(FLOW_DIR)/synth/key: FORCE
-	$(call flow_key,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl,&& echo 'source $(FLOW_SCRIPTS)/setup.tcl; \
+	$(call flow_key,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl scripts/register_names.py,&& echo 'source $(FLOW_SCRIPTS)/setup.tcl; \
 		foreach name {$(FLOW_SYNTH_SETTINGS)} {puts "$$name [set $$name]"}' | tclsh)
 
 $(FLOW_DIR)/synth/$(FLOW_TOP).v: $(FLOW_DIR)/synth/key

@@ -24,13 +24,39 @@ hierarchy -check -top $design
 # -35.8 ps flat against +34.1 ps mapped per unit, both on the func
 # constraints at the slow corner). State registers keep their RTL encoding
 # (no FSM recoding), so that register names and states match the RTL's.
-synth -top $design -nofsm -run :fine
-opt -purge
+synth -top $design -nofsm -nordff -run :fine
+opt
 
 # Arithmetic stays with ABC, because the platform's FA and HA cells are slow
 # at the slow corner.
 synth -top $design -run fine:check -noabc
+
+# Register names
+# The RTL, read flat, names each register after the net that its output
+# drives, and where several named nets are joined (a unit's output port and
+# the net of the level above, or a struct field and the register behind
+# it), it takes the lexically smallest name. The netlist's registers take
+# the same names: a flat copy of the unit-level netlist, before any named
+# net is purged, gives each register's named nets (scripts/register_names.py),
+# and the mapped netlist's registers are renamed once flattened (below).
+# The units keep public, unique register names until then.
 yosys rename -wire t:*DFF*
+yosys rename -enumerate -pattern register_% t:*DFF*
+yosys design -save units
+yosys flatten -noscopeinfo
+yosys opt_clean
+yosys delete {t:*DFF* %n}
+yosys write_json $out_dir/registers.json
+yosys design -load units
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+puts [exec $python scripts/register_names.py $out_dir/registers.json $design $out_dir/registers.txt]
+set register_names {}
+set handle [open $out_dir/registers.txt]
+while {[gets $handle line] >= 0} {
+  lappend register_names {*}[split $line " "]
+}
+close $handle
+file delete $out_dir/registers.json
 opt -purge
 
 # Flops
@@ -65,6 +91,26 @@ opt_clean -purge
 # that one unit gives another stays a tie net into mapped gates.
 yosys flatten -noscopeinfo
 opt_clean -purge
+
+# Registers renamed after their RTL nets, by way of temporary names, since
+# a register's new name may be another's old one
+yosys cd $design
+set index 0
+set renamed {}
+set gone 0
+foreach {old new} $register_names {
+  if {[catch {yosys rename $old register_rename_$index}]} {
+    incr gone
+  } else {
+    lappend renamed $index $new
+  }
+  incr index
+}
+foreach {index new} $renamed {
+  yosys rename register_rename_$index $new
+}
+yosys cd
+puts "synthesis: [expr {[llength $renamed] / 2}] registers renamed after their RTL nets, $gone removed by optimization after naming"
 
 # Ties and pass-through buffers
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
