@@ -7,7 +7,8 @@
 # and a pattern shifted through N flops comes out inverted N times.
 
 proc swap_scan_flops {} {
-  global scan_keep_off
+  global scan_keep_off build_dir
+  set unit_names [register_unit_names $build_dir]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_enable [[$block findBTerm scan_en] getNet]
@@ -21,8 +22,9 @@ proc swap_scan_flops {} {
       continue
     }
     set off 0
+    set unit_name [register_unit_name $unit_names $name]
     foreach pattern $scan_keep_off {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $unit_name]} {
         set off 1
       }
     }

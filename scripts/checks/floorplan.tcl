@@ -14,13 +14,14 @@ proc verdict {passed item figure} {
   }
 }
 
-foreach needed [list $build/floorplan/pds_slice.odb $build/$stage/pds_slice.odb flow/pds_slice/setup.tcl] {
+foreach needed [list $build/floorplan/pds_slice.odb $build/$stage/pds_slice.odb $build/synth/registers.txt flow/pds_slice/setup.tcl] {
   if {![file exists $needed]} {
     verdict 0 inputs "missing $needed"
     exit 1
   }
 }
 source flow/pds_slice/setup.tcl
+source flow/lib/register_names.tcl
 
 # Targets of the specification
 set spec_utilization 50.0
@@ -379,7 +380,15 @@ foreach inst [$block getInsts] {
     lappend plain_flops [plain_name $inst]
   }
 }
-set synchronizer [lsearch -all -inline -regexp $plain_flops {^u_reset[./]sync_q}]
+# The synchronizer's stages by their names in the unit (the second stage
+# is named after port_rst_n in the netlist)
+set unit_names [register_unit_names $build]
+set synchronizer {}
+foreach flop $plain_flops {
+  if {[string match u_reset.sync_q* [register_unit_name $unit_names $flop]]} {
+    lappend synchronizer $flop
+  }
+}
 set core_spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 verdict [expr {![llength $chain_faults] && [llength $core_lengths] == $core_chains && [llength $stripe_lengths] == $stripe_chains}] \
   chains "[llength $core_lengths] core and [llength $stripe_lengths] stripe chains ($chain_report), faults: [lrange $chain_faults 0 4]"
