@@ -531,7 +531,9 @@ each rail.
   M8.S.1 over the lane tables in run 013), so the strap is cut around it
   too. Pads in a row nearer than 46 nm (M8.S.3) are joined into one shape
   first, and rows are not joined further, since a 0.04 um shape of 0.4 um
-  or more breaks M8.W.3.
+  or more breaks M8.W.3. A strap piece left between a core edge and such a
+  cut that meets no via of its net and spans no wide M9 strap would float
+  (34 on VSS in run 014), so it is left out.
 * M9. In every 5.12 um each net has a pair of 0.096 um fingers a reserved
   track pitch apart and one 0.8 um wide strap, so each net has 19% of M9
   (2.1 ohm a square along the core). The fingers carry the stacks from the

@@ -110,6 +110,82 @@ foreach net_name {VDD VSS} {
   dict set own_pads $net_name [m8_shapes [$block findNet $net_name] 0]
 }
 
+# What a strap piece can join: the M8 shapes of its own net's vias (their
+# own boxes on M8, not the via's outline) and pads, found by row, and the
+# wide M9 straps that it spans, where the crossing gets cuts (below). A
+# piece that joins none of them would float: cut off between a core edge
+# and a row of pads over a macro, 34 of them on VSS in run 014 (grid:
+# connected/VSS). Such pieces are left out.
+proc m8_via_rects {net} {
+  set rects {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M8"} {
+          lappend rects [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+set v89 [[ord::get_db_tech] findVia $m89_via]
+set v89_reach 0
+foreach box [$v89 getBoxes] {
+  set v89_reach [expr {max($v89_reach, abs([$box yMin]), abs([$box yMax]))}]
+}
+set anchors [dict create]
+set wide_spans [dict create]
+foreach net_name {VDD VSS} shift [list $m9_wide_shift [expr {$m9_wide_shift + $m9_pitch / 2}]] {
+  set heights [dict get $rail_rows $net_name]
+  set rows [dict create]
+  foreach rect [concat [m8_via_rects [$block findNet $net_name]] [dict get $own_pads $net_name]] {
+    lassign $rect x0 y0 x1 y1
+    set index [expr {max(0, [lsearch -bisect -integer $heights [expr {$y0 - $strap_half}]])}]
+    for {} {$index < [llength $heights] && [lindex $heights $index] - $strap_half < $y1} {incr index} {
+      if {[lindex $heights $index] + $strap_half > $y0} {
+        dict lappend rows $index [list $x0 $x1]
+      }
+    }
+  }
+  dict set anchors $net_name $rows
+  set spans {}
+  set half [um [expr {$m9_wide_width / 2}]]
+  for {set center [um [expr {$first + $shift}]]} {$center + $half < [$core xMax]} {incr center [um $m9_pitch]} {
+    lappend spans [list [expr {$center - $half}] [expr {$center + $half}]]
+  }
+  dict set wide_spans $net_name $spans
+}
+proc m8_piece_joins {rows spans index y left right reach core} {
+  if {[dict exists $rows $index]} {
+    foreach anchor [dict get $rows $index] {
+      if {[lindex $anchor 0] < $right && [lindex $anchor 1] > $left} {
+        return 1
+      }
+    }
+  }
+  if {$y - $reach < [$core yMin] || $y + $reach > [$core yMax]} {
+    return 0
+  }
+  foreach span $spans {
+    if {$left <= [lindex $span 0] && $right >= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set floating 0
+
 set pad_join [um $m8_pad_join]
 set joined [dict create]
 set straps 0
@@ -201,6 +277,10 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
       if {$right - $left < $shortest} {
         continue
       }
+      if {![m8_piece_joins [dict get $anchors $net_name] [dict get $wide_spans $net_name] $index $y $left $right $v89_reach $core]} {
+        incr floating
+        continue
+      }
       odb::dbSBox_create $swire $m8 $left [expr {$y - $strap_half}] $right [expr {$y + $strap_half}] STRIPE
       incr straps
     }
@@ -213,7 +293,7 @@ foreach row [dict keys $joined] {
   odb::dbSBox_create $swire $m8 {*}[lrange $row 1 end] STRIPE
   incr joined_rows
 }
-puts "pdn: $straps M8 strap pieces at the rail heights, $cut_straps straps cut around stack pads, $joined_rows rows of own stack pads joined"
+puts "pdn: $straps M8 strap pieces at the rail heights, $cut_straps straps cut around stack pads, $joined_rows rows of own stack pads joined, $floating pieces left out that would join nothing"
 
 # Wide M9 straps
 # A wide strap of each net stands in every gap between two finger pairs,
