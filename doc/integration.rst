@@ -285,22 +285,29 @@ timing with the netlist and SPEF is the reference.
 Not signed off
 --------------
 
-Run 013 gave SIGNOFF FAIL. These items are open:
+The views and the figures above come from run 013, which gave SIGNOFF
+FAIL. The later run 014 (a new synthesis and grid, SIGNOFF FAIL) is the
+last full run; its views were not taken over, because its layout has two
+shorts. These items are open after run 014:
 
-* The RTL compare of the final netlist does not prove 5,353 of 11,994
-  registers equal to the RTL. Equivalence with the synthesized netlist and
-  every gate-level bench run pass.
-* The supply pins of the 14 port buffers that the global-route stage adds
-  were on no net in the full run. With the final stage's fix, a partial
-  sign-off run passed the grid check and read a static drop of 1.32%
-  (9.2 mV) on the worse rail at the workload's power, against 3%.
-* The power grid breaks three rules of the kit's deck (390 markers in the
-  windows checked): short edges where M8 stack pads over the lane tables
-  overlap a strap of their own net, and V8 cuts that reach 20 nm beyond the
-  wide M9 straps at the south core edge.
-* The slice's own rule on clock trunk wire below M6 fails, with 174.76 um
-  on 115 trunk nets. The other two rules hold: no pin-dense cell without
-  padding (0 of 22,522) and no shape on a reserved M7 track (0 of 165,326).
+* The RTL compare of the final netlist does not prove 4,274 of 12,065
+  registers equal to the RTL (5,353 of 11,994 in run 013). Equivalence
+  with the synthesized netlist and every gate-level bench run pass.
+* Two shorts between signal nets (on M4 and M6 near x = 300.8 um, y = 7 um)
+  that the routing stage's last incremental reroute left, so routing and
+  LVS fail.
+* The grid check: 34 M8 strap pieces on VSS near the west core edge met no
+  via of their net, so VSS was not in one piece and the IR analysis did
+  not run. The flow now leaves such pieces out; no sign-off run has
+  followed. Run 013's partial run, on its own grid, read a static drop of
+  1.32% (9.2 mV) on the worse rail at the workload's power, against 3%.
+* The slice's own rule on clock trunk wire below M6 fails, with 173.38 um
+  on 112 trunk nets. The other two rules hold: no pin-dense cell without
+  padding (0 of 22,438) and no shape on a reserved M7 track (0 of
+  166,445).
+
+In run 014 the kit's deck found no marker in the windows it checked
+(run 013: 390 on the grid's M8 and M9).
 
 ``make rule-report`` writes all three rules of the final layout in one
 report.

@@ -12,3 +12,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 011,9021d41,sign-off (func and shift; SS TT FF),11.0,0.0,1.8,0,3,13163.6,97083,first full run; IR drop 27.4%; 386 slew pins; 0 DRC beyond stock; LVS pass
 012,de0246c,placement (flat synthesis; new macro row and grid),-128.9,-15908.5,26.2,,,13320.4,87051,IR estimate at 2x workload power: VDD 5.70% VSS 17.48%; flat mapping 80 ps slower than per-unit mapping
 013,0bdeb17,sign-off (func and shift; SS TT FF),5.5,0.0,12.2,0,390,13555.5,100354 placed,per-unit mapping (94124 synthesized); M8 across the macros; delay cells for hold; SIGNOFF FAIL on rtl grid ir drc; clock trunk 174.76 um
+014,bf644f3,sign-off (func and shift; SS TT FF),5.1,0.0,9.4,0,0,13531.7,100003 placed,synthesis with -nordff and RTL register names (93871 synthesized); grid cut around own pads; SIGNOFF FAIL on grid ir routing lvs rebuilt with rtl open; 2 shorts left by the routing-stage reroute; clock trunk 173.38 um

@@ -8,42 +8,49 @@ out on a second 128-bit stream. A 256-bit stripe bus passes through it on its
 own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 (`core_clk`, 943 ps) and 800 MHz (`stripe_clk`).
 
-![routed layout of run 013](runs/layout.png)
+![routed layout of run 014](runs/layout.png)
 
 ## Status
 
-**Not signed off.** The last full sign-off run is run 013 (`make signoff
-SIGNOFF_FLAGS=--record` after the stages were built from an empty build
-folder, at commit 0bdeb17, see `runs/013_per_unit_mapping.rst`).
-Its verdict line:
+**Not signed off, and not released.** There is no release 1.0: the last
+full sign-off run gave SIGNOFF FAIL, and `signoff/pending` lists the misses
+with their figures and causes. The last full run is run 014 (`make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone of commit bf644f3 with an empty
+build folder, see `runs/014_register_names_and_grid.rst`). Its verdict:
 
 ```
-SIGNOFF FAIL pds_slice (not signed off): 25 passed; failed: rtl, grid, ir, drc; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF FAIL pds_slice (not signed off): 23 passed; failed: grid, routing, ir, lvs, rebuilt; open: rtl; not applicable: frozen, antenna, levels, faults, record
 ```
 
-The verdict is FAIL and not OPEN because `signoff/pending` held only the
-clock trunk row during the run; it now lists rtl and drc, the two checks
-that still fail, with their figures. Timing, electrical, clocks, routing, LVS, gatesim, equiv,
-crossings, power, mutants and coverage passed. Open:
+Closed in run 014: drc (0 markers in the windows drawn; run 013 had 390
+on the grid's M8 and M9). Timing in both modes at SS, TT and FF,
+electrical, clocks, crossings, equiv, gatesim, power, mutants and coverage
+pass as in run 013. Open:
 
-- rtl: 5,353 of 11,994 registers not proved equal to the RTL, with
-  equivalence to the synthesized netlist passing, so the cause is in
-  synthesis (per-unit mapping);
-- grid and ir: the 14 port buffers that the global-route stage makes had
-  their supply pins on no net, because global_connect skips do-not-touch
-  cells, so grid failed and ir could not count their current. The final
-  stage now lifts the mark around global_connect. A run of `signoff run
-  --only grid,ir` on the final database rebuilt with that fix (same
-  placement and routing) passed both checks, with a static drop of 1.32%
-  (9.2 mV) at the workload's power; the pending rows of grid and ir are
-  removed, and no full run has followed;
-- drc: 390 markers in three rules on the power grid's M8 and M9 (steps of
-  stack pads over the lane tables, and V8 cuts beyond the wide M9 straps at
-  the south core edge);
-- the own clock-trunk rule (174.76 um below M6).
+- grid and ir: 34 M8 strap pieces on VSS, between the west core edge and
+  the new cuts around the west macro's own-net pad rows, met no via of
+  their net, so VSS was not in one piece and ir could not run. Commit
+  13b9586 leaves such pieces out (exactly 34 on run 014's floorplan); no
+  sign-off run has followed it;
+- routing and lvs: 2 shorts (M4 and M6, at x 300.8 um, y 6.7 and 7.3 um)
+  that the routing stage's incremental reroute after its repair on
+  extracted parasitics left; it retries only nets that the router names
+  as failed, and a scratch reroute of the four nets stopped with DRT-0626;
+- rtl: 4,274 of 12,065 registers not proved equal to the RTL (run 013:
+  5,353 of 11,994; the macro inputs now pass). The registers that are left
+  are merged by synthesis into equal ones, or a fourth entry of two
+  three-entry arrays (`signoff/pending`);
+- rebuilt: `views/` holds run 013's abstract and models; run 014's layout
+  differs, and its views were not committed because of the two shorts;
+- the own clock-trunk rule (173.38 um below M6); the floorplan check's
+  scan item on run 014 (the reset synchronizer's second stage was
+  stitched into a chain after synthesis renamed it; fixed by commit
+  343957e, whose floorplan stage keeps it off; no full run since).
 
-Figures in this README come from run 013 unless a row names another run.
-RTL figures come from commit 705dac8, which is also the frozen RTL.
+Figures in this README come from run 014 unless a row names another run.
+RTL figures come from commit 705dac8, which is also the frozen RTL. CI
+passed 8 of 8 steps on a fresh clone of commit 13b9586 with an empty HOME,
+in 966 s.
 
 ### RTL freeze
 
@@ -62,53 +69,60 @@ units apart leaves a tie cell for each constant between units
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| outline | die area at most 44,411 um2, aspect 2.2 | 44,047.8 um2, 311.296 x 141.498 um | 013 | met |
-| cell count | about 100,000 (ceiling 1.5 times) | 94,114 after synthesis, 100,354 placed | 013 | met |
+| outline | die area at most 44,411 um2, aspect 2.2 | 44,047.8 um2, 311.296 x 141.498 um | 014 | met |
+| cell count | about 100,000 (ceiling 1.5 times) | 93,871 after synthesis, 100,003 placed | 014 | met |
 | SRAM macros | 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | 001 | met |
-| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 013 | met |
-| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 013 | met |
-| dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 013 | met |
-| stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 013 | met |
-| mutants | as locked | 90% overall, 95% in control logic | 013 | met |
-| line and branch coverage | 90% | 100% and 100% | 013 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +5.5 / +143.9 / +206.5 ps | 013 | met |
-| setup, shift, SS | slack >= 0 | +414.1 ps | 013 | met |
-| hold, both modes, SS / TT / FF | slack >= 0 | +29.2 / +20.3 / +12.2 ps | 013 | met |
-| port-register skew | 5% of the period or 30 ps | 17.6 ps | 013 | met |
-| clock-pin slew at TT | at most 60 ps | 30.5 ps | 013 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 013 | met |
-| port buffers | a buffer at each switching port | electrical passed (736 port buffers kept) | 013 | met |
-| static IR drop | 3% per rail | 1.32% (9.2 mV), `signoff run --only grid,ir` after the final-stage supply fix; the full run could not count 14 cells | 013 | met in the partial run |
-| routing | no marker | 0 router markers | 013 | met |
-| DRC | no class beyond a stock block | 390 markers in M8.L.1, M8.S.1, M9.L.1 | 013 | open |
-| LVS | clean | pass, fakeram as black boxes | 013 | met |
-| RTL compare of the final netlist | every register | 5,353 of 11,994 registers' next states not proved | 013 | open |
-| supply pins on their nets | every pin | 28 pins of 14 port buffers on no net in the full run; grid passed in the partial run after the fix | 013 | met in the partial run |
-| SLVT share | at most 28% of instances | 0.3% (290 of 99,263, routed) | 013 | met |
-| starting utilization | 50% with padding | 49.96% (floorplan check) | 013 | met |
-| clock trunk wire below M6 | zero | 174.76 um on 115 trunk nets | 013 | open |
-| unpadded pin-dense cells | zero | 0 of 22,522 in the routed layout | 013 | met |
-| shapes on reserved M7 tracks | zero | 0 of 165,326 M7 shapes, routed | 013 | met |
-| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 013 | met |
-| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 013 | met |
+| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 014 | met |
+| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 014 | met |
+| dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 014 | met |
+| stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 014 | met |
+| mutants | as locked | 90% overall, 95% in control logic | 014 | met |
+| line and branch coverage | 90% | 100% and 100% | 014 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +5.1 / +171.5 / +233.9 ps | 014 | met |
+| setup, shift, SS | slack >= 0 | +415.6 ps | 014 | met |
+| hold, both modes, SS / TT / FF | slack >= 0 | +31.5 / +21.4 / +9.4 ps | 014 | met |
+| port-register skew | 5% of the period or 30 ps | 12.4 ps | 014 | met |
+| clock-pin slew at TT | at most 60 ps | 36.0 ps | 014 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 014 | met |
+| port buffers | a buffer at each switching port | electrical passed | 014 | met |
+| static IR drop | 3% per rail | not run in run 014 (VSS not in one piece, see grid); run 013's partial run read 1.32% (9.2 mV) | 014 | open |
+| routing | no marker | 2 shorts (M4, M6) left by the routing stage's reroute | 014 | open |
+| DRC | no class beyond a stock block | 0 markers in the 96 windows drawn (run 013: 390) | 014 | met |
+| LVS | clean | 2 shorts, the routing ones (run 013: pass, fakeram as black boxes) | 014 | open |
+| RTL compare of the final netlist | every register | 4,274 of 12,065 registers' next states not proved; macro inputs pass | 014 | open |
+| supply pins on their nets | every pin | grid failed: 34 VSS M8 pieces cut off (fix in 13b9586, not yet run) | 014 | open |
+| SLVT share | at most 28% of instances | 0.2% (240 of 98,912, routed) | 014 | met |
+| starting utilization | 50% with padding | 49.89% (floorplan check) | 014 | met |
+| clock trunk wire below M6 | zero | 173.38 um on 112 trunk nets | 014 | open |
+| unpadded pin-dense cells | zero | 0 of 22,438 in the routed layout | 014 | met |
+| shapes on reserved M7 tracks | zero | 0 of 166,445 M7 shapes, routed | 014 | met |
+| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 014 | met |
+| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 014 | met |
 
-Power in the workload is 69.5 mW, 39.2 mW of it in the macros (run 013).
+Power in the workload is 69.5 mW, 39.2 mW of it in the macros (run 014).
 Macro timing, power and IR drop rest on the fakeram typical-only views and
 the assumed 4 mW per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
-- Clock trunks: 174.76 um of trunk wire below M6 on 115 trunk nets in run
-  013 (66.32 um on 132 nets in run 011). The global-route guides keep the
-  trunks on M6 and M7; the detailed router leaves them around the grid's
-  stack pads. Nothing in run 013 aimed at it, and a scratch route of the
-  clock nets alone, to study it, did not finish its set-up.
-- IR drop: sign-off read 1.32% in the partial run. The own estimate at
-  placement (at the timer's default activity, 143 mW against 69.5 mW in the
-  workload) reads 4.11% on VDD and 6.32% on VSS, far above it, and is
-  therefore only a comparison between grids. Its peak lies in the upper half of the lane 2 channel, where part of the drop
-  is in the rails between the halo and the first stack column and part in
-  the spread from the VSS bumps, neither of which lies over the channel
+- Clock trunks: 173.38 um of trunk wire below M6 on 112 trunk nets in run
+  014 (174.76 um in run 013, 66.32 um in run 011). In run 013, 95.3 um of
+  it lay in 25 pieces of 2 to 13.4 um, the longer ones vertical runs on M5,
+  and the rest in jogs under 2 um. The global-route guides keep the trunks
+  on M6 and M7. No run has yet aimed at it.
+- Routing: the routing stage's incremental reroute after its repair on
+  extracted parasitics retries only nets that the router names as failed.
+  In run 014 it left 2 shorts after 64 iterations on the 28 nets that the
+  repair changed; a retry of the nets with markers is missing.
+- Synthesis names each register after the lexically smallest name of its
+  output net, which may be a net of another unit or of the top level
+  (`port_rst_n` for the reset synchronizer's second stage). Settings that
+  select registers by unit match their unit-level names
+  (`flow/lib/register_names.tcl`, `build/flow/synth/registers.txt`).
+- IR drop: no full run has read it since run 013's partial run (1.32%).
+  The own estimate at placement (at the timer's default activity, 143 mW
+  against 69.5 mW in the workload) read 4.11% on VDD and 6.32% on VSS in
+  run 013, and is only a comparison between grids
   (`runs/013_per_unit_mapping.rst`).
 - The global-route stage buffers ports again because timing-driven
   placement and repair remove port buffers (14 in run 013). The logic's
@@ -118,14 +132,12 @@ the assumed 4 mW per macro, so they are estimates.
 - Synthesis maps each unit on its own, so a constant that one unit passes
   another stays a tie net into mapped gates; placement adds 1,091 tie cells
   for them.
-- The ECO stage (`make eco`) takes its nets from its own edits and places
-  only new and resized cells, but its detailed route was never run to
-  completion; no ECO result exists. The routing stage's own repair and
-  incremental reroute ran in run 013 (10 nets, 22 minutes, about 40 GB).
-- Hold at FF is +12.2 ps after extraction (run 013's routing stage).
-- CI passed 8 of 8 steps on a fresh clone of commit 3e303c3 with an empty
-  HOME; the steps took 763 s together (the untimed placement 368 s, the
-  function checks 276 s), within the 20 minutes aimed at.
+- The ECO stage (`make eco`) stopped in its port-buffer step on run 014's
+  routed database (RSZ-3017), and a scratch reroute of run 014's four
+  shorted nets stopped with DRT-0626 (no guides); no ECO result exists.
+- Hold at FF is +9.4 ps after extraction (run 014).
+- CI passed 8 of 8 steps on a fresh clone of commit 13b9586 with an empty
+  HOME; the steps took 966 s together.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
@@ -140,7 +152,8 @@ the assumed 4 mW per macro, so they are estimates.
   enable, a flop on the wrong clock and a wrong chain length, the floorplan
   check on run 012's first placement (B0 off the core edge), the padding
   check on the run-011 clock-tree database, `views-check` on a changed
-  Liberty, and `rule-report` on a truncated DEF.
+  Liberty, `rule-report` on a truncated DEF, and the floorplan check's
+  scan item on run 014's placement (one synchronizer stage on a chain).
 
 ## Layout of the repository
 
