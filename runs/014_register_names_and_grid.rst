@@ -194,7 +194,14 @@ A scratch ECO on this run's routed database, routing the four nets of the
 shorts again (their wires destroyed, ``global_route -start_incremental``,
 one pin of each net reconnected, ``-end_incremental``,
 ``detailed_route``), stopped twice with DRT-0626 (guide loading failed, 0
-guides), so the shorts were not mended. ``make eco`` stopped earlier, in
+guides), so the shorts were not mended. The saved routed database holds
+no guides for the four nets (``getGuides`` is empty for each). The
+routing stage's last reroute clears the guides of every net that it does
+not route; whether that explains all four was not traced (net8369 and
+net8742 may be nets of the repair's new buffers, which it routed). The
+incremental global route of the scratch ECO made no guides for nets whose
+pins did not change. A retry of nets with markers needs new
+guides from a real change of those nets or a global route of them. ``make eco`` stopped earlier, in
 its port-buffer step (RSZ-3017 on ``hold6836/A``); the port buffers that
 it adds are made by the global-route stage since run 013.
 
