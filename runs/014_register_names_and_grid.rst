@@ -34,17 +34,18 @@ platform deck's M8, V8 and M9 rules (copied from the deck that sign-off
 ran in run 013) on a GDS streamed from the pdn-stage DEF with the
 platform's layer map, over the whole die. Markers by rule:
 
-===========  ============  =========  ==========  ================
-rule         run 013 pdn   pads cut   rows joined  rows joined
-                                      at 0.1 um    at 46 nm (014)
-===========  ============  =========  ==========  ================
-M8.L.1       2,408         0          15,272      0
-M8.S.1       2,000         0          0           0
-M8.S.3       0             1,000      1,000       0
-M8.W.3       0             0          2,750       0
-M9.L.1       1,440         0          0           0
-M9.W.2       1,440         0          0           0
-===========  ============  =========  ==========  ================
+===========  ============  =========  ============  ==============
+rule         run 013 pdn   pads cut   rows joined   rows joined
+                                      at 0.1 um     at 46 nm (014)
+===========  ============  =========  ============  ==============
+M8.L.1       2,408         0          15,272        0
+M8.S.1       2,000         0          0             0
+M8.S.3       0             1,000      1,000         0
+M8.S.5       0             0          1,106         0
+M8.W.3       0             0          2,750         0
+M9.L.1       1,440         0          0             0
+M9.W.2       1,440         0          0             0
+===========  ============  =========  ============  ==============
 
 The counts are the report's item lines, so each marker may be counted on
 both of its edges. The rules that stock blocks break too (M8.S.6, M8.S.8,
