@@ -24,12 +24,37 @@ hierarchy -check -top $design
 # -35.8 ps flat against +34.1 ps mapped per unit, both on the func
 # constraints at the slow corner). State registers keep their RTL encoding
 # (no FSM recoding), so that register names and states match the RTL's.
-synth -top $design -nofsm -nordff -run :fine
-opt
+# The steps are those of synth up to its fine part, with every optimization
+# kept to the RTL's values where the RTL leaves them open (-keepdc). Without
+# it, registers that no reset sets were simplified on such values, and the
+# compare with the RTL failed on 4,274 registers (run 014).
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -keepdc
 
+# Fine synthesis
 # Arithmetic stays with ABC, because the platform's FA and HA cells are slow
 # at the slow corner.
-synth -top $design -run fine:check -noabc
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap
+opt -keepdc -fast
+hierarchy -check
+check
 
 # Register names
 # The RTL, read flat, names each register after the net that its output
