@@ -36,17 +36,18 @@ proc reroute_snapshot {} {
 
 # Detailed route of the given nets alone. It returns the nets that the
 # router named in a failure, or an empty list when it finished.
-proc reroute_detailed {nets out_dir} {
+proc reroute_detailed {nets out_dir iterations} {
   set block [ord::get_db_block]
 
-  # The routed database keeps every net's guides, and track assignment
-  # works on all of them, also on nets that keep their wires. Only the nets
-  # to be routed keep their guides, so that the router leaves the rest alone.
+  # The router routes only the nets that have guides, and keeps the wires of
+  # the others, so the guides of the others are set aside meanwhile.
+  set others {}
   foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
-      $net clearGuides
+    if {![dict exists $nets [$net getName]]} {
+      lappend others $net
     }
   }
+  set kept [guides_take $others]
 
   # The router prints broken nets on stdout, not through the logger, so
   # they are read back from the log file that stdout goes to.
@@ -55,7 +56,9 @@ proc reroute_detailed {nets out_dir} {
     set log ""
   }
   set start [expr {$log eq "" ? 0 : [file size $log]}]
-  if {![catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set status [catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $iterations -verbose 1} message]
+  guides_give $kept
+  if {!$status} {
     return {}
   }
   puts "reroute: detailed_route stopped with $message"
@@ -90,6 +93,22 @@ proc reroute_detailed {nets out_dir} {
     error "reroute: detailed_route failed and named no nets ($message)"
   }
   return $failed
+}
+
+# Signal nets named in the router's marker report
+proc reroute_marker_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [reroute_signal_net $net]} {
+      dict set nets $name $net
+    }
+  }
+  return [list [regexp -all {violation type} $text] $nets]
 }
 
 # Nets whose members changed, new nets, the nets on cells that moved,
@@ -136,6 +155,10 @@ proc reroute_changed_nets {snapshot extra_nets} {
 
 # The caller has run remove_fillers and global_route -start_incremental
 # before its edits, so that the global router has seen every change.
+# A marker between a new wire and a kept one can't be fixed while the kept
+# wire stays, and the router spends its iterations on it in vain. So each
+# pass is short, and the next one takes up every net of the markers left,
+# and the nets that the router named as broken, with their wires removed.
 proc reroute_changed {snapshot out_dir {extra_nets {}}} {
   set nets [reroute_changed_nets $snapshot $extra_nets]
   dict for {name net} $nets {
@@ -144,45 +167,43 @@ proc reroute_changed {snapshot out_dir {extra_nets {}}} {
     }
   }
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-  set failed [reroute_detailed $nets $out_dir]
+  set failed [reroute_detailed $nets $out_dir 16]
+  set rerouted [dict keys $nets]
 
-  # One retry on the nets that the router named, with their wires removed
-  # too. A net that keeps its connections is not new to the global router,
-  # so one of its pins is connected again to give it fresh guides.
-  if {[llength $failed] > 0} {
-    set retry {}
-    dict for {name net} $nets {
-      if {[$net getWire] eq "NULL"} {
-        dict set retry $name $net
-      }
-    }
+  for {set pass 2} {$pass <= 4} {incr pass} {
+    lassign [reroute_marker_nets $out_dir/drc.rpt] markers retry
     foreach net $failed {
       dict set retry [$net getName] $net
     }
-    puts "reroute: routing [dict size $retry] nets again: [lsort [lmap net $failed {$net getName}]]"
-    global_route -start_incremental
+    puts "reroute: pass [expr {$pass - 1}] left $markers markers and [llength $failed] broken nets"
+    if {$markers == 0 && [llength $failed] == 0} {
+      break
+    }
+    if {[dict size $retry] == 0} {
+      error "reroute: $markers markers on no signal net"
+    }
+    dict for {name net} $retry {
+      if {[llength [$net getGuides]] == 0} {
+        puts "reroute: net $name has no guides and keeps its wire"
+        dict unset retry $name
+      }
+    }
+    if {[dict size $retry] == 0} {
+      break
+    }
+    puts "reroute: pass $pass routes [dict size $retry] nets again: [lsort [dict keys $retry]]"
     dict for {name net} $retry {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
     }
-    global_route -end_incremental -congestion_report_file $out_dir/congestion_retry.rpt
-    set nets [dict merge $nets $retry]
-    if {[llength [reroute_detailed $retry $out_dir]] > 0} {
-      error "reroute: nets still open after the retry"
-    }
+    set failed [reroute_detailed $retry $out_dir 16]
+    set rerouted [lsort -unique [concat $rerouted [dict keys $retry]]]
   }
 
-  set handle [open $out_dir/drc.rpt]
-  set markers [regexp -all {violation type} [read $handle]]
-  close $handle
-  puts "reroute: [dict size $nets] nets rerouted, $markers markers left"
-  if {![design_is_routed -verbose]} {
+  lassign [reroute_marker_nets $out_dir/drc.rpt] markers retry
+  puts "reroute: [llength $rerouted] nets rerouted, $markers markers left"
+  if {[llength $failed] > 0 || ![design_is_routed -verbose]} {
     error "reroute: nets left unrouted"
   }
 }
