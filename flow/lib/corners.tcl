@@ -191,11 +191,35 @@ proc check_stage_padding {stage} {
 # delay cell for the same number of cells and nets. The buffers are
 # therefore barred for the hold repair, and the stage's dont-use list comes
 # back afterwards.
+# A port whose loads are all kept buffers is kept too during the repair:
+# the repair otherwise tries a delay cell between the port and its buffer,
+# finds no load that it may move, and stops the stage (RSZ-3009 on
+# shot_in_data[124], run 015's first try).
 proc repair_hold_with_delay_cells {margin buffer_percent} {
   global hold_delay_cells repair_dont_use
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
   set_dont_use [get_lib_cells BUF*]
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
   unset_dont_use [get_lib_cells BUF*]
   set_dont_use [get_lib_cells $repair_dont_use]
   set_dont_use [get_lib_cells $hold_delay_cells]
