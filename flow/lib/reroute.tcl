@@ -95,8 +95,9 @@ proc reroute_detailed {nets out_dir iterations} {
   return $failed
 }
 
-# Signal nets named in the router's marker report
-proc reroute_marker_nets {report} {
+# Signal nets named in the router's marker report, and the signal nets
+# whose guides come within reach (um) of a marker
+proc reroute_marker_nets {report reach} {
   set block [ord::get_db_block]
   set handle [open $report]
   set text [read $handle]
@@ -108,7 +109,37 @@ proc reroute_marker_nets {report} {
       dict set nets $name $net
     }
   }
-  return [list [regexp -all {violation type} $text] $nets]
+  set boxes {}
+  set number {-?[0-9.]+}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\(($number), ($number)\\) - \\(($number), ($number)\\)" $text] {
+    lappend boxes [list [um [expr {$x0 - $reach}]] [um [expr {$y0 - $reach}]] \
+      [um [expr {$x1 + $reach}]] [um [expr {$y1 + $reach}]]]
+  }
+  set markers [regexp -all {violation type} $text]
+  if {[llength $boxes] != $markers} {
+    error "reroute: $markers markers but [llength $boxes] marker boxes in $report"
+  }
+  if {$reach > 0 && [llength $boxes] > 0} {
+    foreach net [$block getNets] {
+      if {[dict exists $nets [$net getName]] || ![reroute_signal_net $net] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        foreach marker $boxes {
+          lassign $marker x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            dict set nets [$net getName] $net
+            break
+          }
+        }
+        if {[dict exists $nets [$net getName]]} {
+          break
+        }
+      }
+    }
+  }
+  return [list $markers $nets]
 }
 
 # Nets whose members changed, new nets, the nets on cells that moved,
@@ -170,8 +201,12 @@ proc reroute_changed {snapshot out_dir {extra_nets {}}} {
   set failed [reroute_detailed $nets $out_dir 16]
   set rerouted [dict keys $nets]
 
-  for {set pass 2} {$pass <= 4} {incr pass} {
-    lassign [reroute_marker_nets $out_dir/drc.rpt] markers retry
+  # A marker against a supply shape leaves one net to route, and routing it
+  # alone again gives the same wire (run 015: stripe_in_data[28] against a
+  # VDD stack pad in passes 2 to 4), so each pass also takes up the signal
+  # nets around the markers, in a wider reach each time.
+  foreach pass {2 3 4} reach {1.0 3.0 6.0} {
+    lassign [reroute_marker_nets $out_dir/drc.rpt $reach] markers retry
     foreach net $failed {
       dict set retry [$net getName] $net
     }
@@ -201,7 +236,7 @@ proc reroute_changed {snapshot out_dir {extra_nets {}}} {
     set rerouted [lsort -unique [concat $rerouted [dict keys $retry]]]
   }
 
-  lassign [reroute_marker_nets $out_dir/drc.rpt] markers retry
+  lassign [reroute_marker_nets $out_dir/drc.rpt 0] markers retry
   puts "reroute: [llength $rerouted] nets rerouted, $markers markers left"
   if {[llength $failed] > 0 || ![design_is_routed -verbose]} {
     error "reroute: nets left unrouted"
