@@ -13,40 +13,32 @@ own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 ## Status
 
 **Not signed off, and not released.** There is no release 1.0: the last
-full sign-off run gave SIGNOFF FAIL, and `signoff/pending` lists the misses
-with their figures and causes. The last full run is run 014 (`make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone of commit bf644f3 with an empty
-build folder, see `runs/014_register_names_and_grid.rst`). Its verdict:
+full sign-off run gave SIGNOFF FAIL, and `signoff/pending` lists the open
+own rule with its figure and cause. The last full run is run 015 (`make
+signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder,
+commit 19b792b to placement and ed25f68 from the clock tree on, see
+`runs/015_keepdc_marker_retry.rst`). Its verdict:
 
 ```
-SIGNOFF FAIL pds_slice (not signed off): 23 passed; failed: grid, routing, ir, lvs, rebuilt; open: rtl; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF FAIL pds_slice (not signed off): 24 passed; failed: routing, drc, slack, electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
 ```
 
-Closed in run 014: drc (0 markers in the windows drawn; run 013 had 390
-on the grid's M8 and M9). Timing in both modes at SS, TT and FF,
-electrical, clocks, crossings, equiv, gatesim, power, mutants and coverage
-pass as in run 013. Open:
+Closed in run 015: rtl (synthesis keeps don't-care bits), grid, ir
+(1.06%, 7.44 mV) and lvs. Open:
 
-- grid and ir: 34 M8 strap pieces on VSS, between the west core edge and
-  the new cuts around the west macro's own-net pad rows, met no via of
-  their net, so VSS was not in one piece and ir could not run. Commit
-  13b9586 leaves such pieces out (exactly 34 on run 014's floorplan); no
-  sign-off run has followed it;
-- routing and lvs: 2 shorts (M4 and M6, at x 300.8 um, y 6.7 and 7.3 um)
-  that the routing stage's incremental reroute after its repair on
-  extracted parasitics left; it retries only nets that the router names
-  as failed, and a scratch reroute of the four nets stopped with DRT-0626;
-- rtl: 4,274 of 12,065 registers not proved equal to the RTL (run 013:
-  5,353 of 11,994; the macro inputs now pass). The registers that are left
-  are merged by synthesis into equal ones, or a fourth entry of two
-  three-entry arrays (`signoff/pending`);
-- rebuilt: `views/` holds run 013's abstract and models; run 014's layout
-  differs, and its views were not committed because of the two shorts;
-- the own clock-trunk rule (173.38 um below M6); the floorplan check's
-  scan item on run 014 (the reset synchronizer's second stage was
-  stitched into a chain after synthesis renamed it; fixed by commit
-  343957e: on CI's placement of 7d83445 the item passes, with both stages
-  off the chains; no full run since).
+- the routing stage stopped after its reroute left 2 M4 markers between
+  `stripe_in_data[28]` and a VDD stack pad, and sign-off judged the
+  routing stage's first save, before the repair on extracted parasitics:
+  routing and drc (those 2 markers), slack (-1.9 ps at SS, which the
+  repair had fixed) and electrical (13 pins over 320 ps at SS). Commit
+  5a914c3 widens the later reroute passes; no run has followed it;
+- rebuilt: `views/` holds run 013's abstract and models;
+- the own clock-trunk rule (161.61 um below M6). Two probes in run 015's
+  record found the cause (M7 guides over columns of rail stacks, where
+  the detailed router finds no free track) and did not close it.
+
+The rows of the table below still come from run 014 where they name it;
+run 015's figures are in its record.
 
 Figures in this README come from run 014 unless a row names another run.
 RTL figures come from commit 705dac8, which is also the frozen RTL. CI
