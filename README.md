@@ -103,10 +103,16 @@ the assumed 4 mW per macro, so they are estimates.
   it lay in 25 pieces of 2 to 13.4 um, the longer ones vertical runs on M5,
   and the rest in jogs under 2 um. The global-route guides keep the trunks
   on M6 and M7. No run has yet aimed at it.
-- Routing: the routing stage's incremental reroute after its repair on
-  extracted parasitics retries only nets that the router names as failed.
-  In run 014 it left 2 shorts after 64 iterations on the 28 nets that the
-  repair changed; a retry of the nets with markers is missing.
+- Routing: in run 015 the routing stage's reroute after its repair on
+  extracted parasitics left 2 markers against a VDD stack pad, routed the
+  one signal net of them alone three more times with the same result, and
+  then stopped on `design_is_routed`, which named nets that no pass had
+  touched (ODB-0232); that cause is not known. Commit 5a914c3 makes the
+  later passes take up the nets around a marker; not yet run.
+- The route-stage repair after extraction prints "no estimated
+  parasitics. Using wire load models" (EST-0027) and found 4 of the 35
+  slew and capacitance misses that extraction showed (run 015), so it may
+  not see the extracted parasitics.
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
