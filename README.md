@@ -42,8 +42,8 @@ run 015's figures are in its record.
 
 Figures in this README come from run 014 unless a row names another run.
 RTL figures come from commit 705dac8, which is also the frozen RTL. CI
-passed 8 of 8 steps on a fresh clone of commit 7d83445 with an empty HOME,
-in 765 s (and on 13b9586 in 966 s); later commits change records only.
+passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty HOME,
+in 889 s; later commits change records only.
 
 ### RTL freeze
 
@@ -135,9 +135,9 @@ the assumed 4 mW per macro, so they are estimates.
   routed database (RSZ-3017), and a scratch reroute of run 014's four
   shorted nets stopped with DRT-0626 (no guides); no ECO result exists.
 - Hold at FF is +9.4 ps after extraction (run 014).
-- CI passed 8 of 8 steps on a fresh clone of commit 7d83445 with an empty
-  HOME; the steps took 765 s together (flow through placement 398 s, the
-  function checks 260 s).
+- CI passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty
+  HOME; the steps took 889 s together (flow through placement 447 s, the
+  function checks 311 s).
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
