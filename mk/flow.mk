@@ -37,7 +37,7 @@ define flow_run
 	if $(2) > $(@D)/$(1).log 2>&1; then \
 		echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
-		tail -n 30 $(@D)/$(1).log; echo "flow: $(1) failed"; exit 1; \
+		tail -n 30 $(@D)/$(1).log; rm -f $@; echo "flow: $(1) failed"; exit 1; \
 	fi
 endef
 

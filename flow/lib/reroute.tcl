@@ -142,8 +142,18 @@ proc reroute_marker_nets {report reach} {
   return [list $markers $nets]
 }
 
-# Nets whose members changed, new nets, the nets on cells that moved,
-# flipped or changed master, and the extra nets
+# A signal net with two pins or more and no wire. repair_timing undoes a
+# move that did not pay by building the net again under its old name, with
+# the old members and no wire (run 015: 16 such nets after one VT swap).
+proc reroute_unrouted_net {net} {
+  if {[$net getWire] ne "NULL" || [$net isConnectedByAbutment]} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
+# Nets whose members changed, new nets, nets without a wire, the nets on
+# cells that moved, flipped or changed master, and the extra nets
 proc reroute_changed_nets {snapshot extra_nets} {
   set block [ord::get_db_block]
   set old_nets [dict get $snapshot nets]
@@ -159,6 +169,13 @@ proc reroute_changed_nets {snapshot extra_nets} {
       dict set nets $name $net
     }
   }
+  set edited [dict size $nets]
+  foreach net [$block getNets] {
+    if {[reroute_signal_net $net] && ![dict exists $nets [$net getName]] && [reroute_unrouted_net $net]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set unrouted [expr {[dict size $nets] - $edited}]
   set edited [dict size $nets]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -180,7 +197,7 @@ proc reroute_changed_nets {snapshot extra_nets} {
     }
     dict set nets $name $net
   }
-  puts "reroute: [dict size $nets] nets to route, $edited with new members, $moved more on changed cells"
+  puts "reroute: [dict size $nets] nets to route, [expr {$edited - $unrouted}] with new members, $unrouted more without a wire, $moved more on changed cells"
   return $nets
 }
 

@@ -40,7 +40,10 @@ set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_la
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 step_done detailed_route
-save_stage route
+# The stage's own database is written only at its end, so that a failed
+# repair leaves no routed database for the later stages (run 015 went on
+# with the save from before its repair).
+write_db $out_dir/before_repair.odb
 
 # Extracted parasitics
 # The kit has one extraction rule set, used for both corners.
@@ -59,6 +62,8 @@ step_done extraction
 # Fill goes back ahead of the new routes, for the same reason as before the
 # first route. The routed database is saved first, because the incremental
 # route needs about as much memory as the first (run 012's ECO tests).
+# repair_timing undoes a move that did not pay by building its nets again
+# without wires, so the reroute also takes up every net without a wire.
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set repair [expr {$misses > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_margin}]
 puts "route: $misses slew and capacitance misses after extraction, repair $repair"
@@ -66,8 +71,10 @@ if {$repair} {
   set snap [reroute_snapshot]
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # The new wires are estimated by wire load models (EST-0027), so the
+  # repair keeps small margins.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 2 -repair_tns 100
   repair_hold_with_delay_cells $routed_hold_margin 5
 
   # Only new and resized cells move, so that the other wires stay valid.
