@@ -4,6 +4,81 @@ source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
+
+# Clock trunk nets: clock nets that reach only clock buffers, inverters,
+# clock gates and delay cells, as the clock trunk rule counts them
+proc clock_trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set tree 1
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree 0
+        break
+      }
+    }
+    if {$tree} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Each guide of the nets on a layer of the widths dict (layer name to
+# gcells) is widened across the layer's direction by that many gcells on
+# each side, within the die. It returns the number of guides widened.
+proc guides_widen {nets widths} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set widened 0
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      set name [$layer getName]
+      if {[dict exists $widths $name] && [dict get $widths $name] > 0} {
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set reach [expr {[dict get $widths $name] * $pitch_x}]
+          set x0 [expr {max([$die xMin], $x0 - $reach)}]
+          set x1 [expr {min([$die xMax], $x1 + $reach)}]
+        } else {
+          set reach [expr {[dict get $widths $name] * $pitch_y}]
+          set y0 [expr {max([$die yMin], $y0 - $reach)}]
+          set y1 [expr {min([$die yMax], $y1 + $reach)}]
+        }
+        set box [odb::new_Rect]
+        $box init $x0 $y0 $x1 $y1
+        incr widened
+      }
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+  return $widened
+}
+
+# Trunk guides are widened by these gcells on each side, across the layer's
+# direction, before detailed routing. The trunks routed alone on run 014's
+# global-routed database had 160.24 um below M6 with the global router's
+# guides (longest piece 18.55 um), 59.00 um with M7 widened by two gcells
+# (1.14 um), and 55.71 um with M6 widened by one gcell as well, in pieces
+# of 1.89 um at most (run 016 record).
+set trunk_guide_widening {M6 1 M7 2}
 open_stage_corners grt
 puts "route: [set_pin_dense_padding] pin-dense masters padded"
 step_done open
@@ -32,6 +107,16 @@ filler_placement $fills
 global_connect
 check_placement -verbose
 step_done fill
+
+# Clock trunk guides
+# Columns of rail stacks put M7 pads on the tracks where the global router
+# lays some trunk verticals; the end-of-line rule of M7 keeps the detailed
+# router off those tracks and the tracks beside them, and it took M5 below
+# the guide instead (run 015 record, clock trunk probes). The trunk guides
+# are widened so that the router can reach a free track of the same layer.
+set widened [guides_widen [clock_trunk_nets] $trunk_guide_widening]
+puts "route: $widened clock trunk guides widened ($trunk_guide_widening gcells a side)"
+step_done trunk_guides
 
 # Detailed routing is most of the run, so it gets more threads than the
 # other stages. The count is fixed, because the result depends on it.
