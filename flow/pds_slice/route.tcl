@@ -1,4 +1,5 @@
-# Detailed routing of pds_slice, with repair on its extracted parasitics
+# Detailed routing of pds_slice
+# The repair on extracted parasitics is the next stage (repair.tcl).
 source flow/pds_slice/setup.tcl
 source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
@@ -125,71 +126,7 @@ set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_la
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 step_done detailed_route
-# The stage's own database is written only at its end, so that a failed
-# repair leaves no routed database for the later stages (run 015 went on
-# with the save from before its repair).
-write_db $out_dir/before_repair.odb
-
-# Extracted parasitics
-# The kit has one extraction rule set, used for both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/before_repair.spef
-read_spef -corner slow $out_dir/before_repair.spef
-read_spef -corner fast $out_dir/before_repair.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before_repair.rpt
-step_done extraction
-
-# Repair and incremental route
-# Global-route estimates missed some slews that extraction shows, so the
-# repair runs once more on the extracted nets when extraction shows a miss.
-# Fill goes back ahead of the new routes, for the same reason as before the
-# first route. The routed database is saved first, because the incremental
-# route needs about as much memory as the first (run 012's ECO tests).
-# repair_timing undoes a move that did not pay by building its nets again
-# without wires, so the reroute also takes up every net without a wire.
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set repair [expr {$misses > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_margin}]
-puts "route: $misses slew and capacitance misses after extraction, repair $repair"
-if {$repair} {
-  set snap [reroute_snapshot]
-  remove_fillers
-  global_route -start_incremental
-  # The new wires are estimated by wire load models (EST-0027), so the
-  # repair keeps small margins.
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 2 -repair_tns 100
-  repair_hold_with_delay_cells $routed_hold_margin 5
-
-  # Only new and resized cells move, so that the other wires stay valid.
-  set block [ord::get_db_block]
-  set old_insts [dict get $snap insts]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts $name]
-        && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  filler_placement $fills
-  global_connect
-  reroute_changed $snap $out_dir
-  check_placement -verbose
-  step_done repair_routed
-}
-
-check_antennas -report_file $out_dir/antennas.rpt
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "route: nets left unrouted"
 }
-report_design_area
-
 save_stage route

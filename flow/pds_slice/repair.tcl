@@ -1,0 +1,106 @@
+# Repair of pds_slice on its extracted parasitics, with an incremental route
+# The routing stage's database is kept as it is, so that a change here
+# reruns only this stage.
+source flow/pds_slice/setup.tcl
+source flow/pds_slice/setup_layout.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+open_stage_corners route
+puts "repair: [set_pin_dense_padding] pin-dense masters padded"
+step_done open
+set out_dir $build_dir/repair
+file mkdir $out_dir
+
+set ::clock_tree_built 1
+read_sdc constraints/pds_slice.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_wire_estimates
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# The fill of the routing stage, with each flavor's own implant
+set fills $fill_masters
+foreach tag {R SL} {
+  foreach master $fill_masters {
+    lappend fills [string map [list _ASAP7_75t_L _ASAP7_75t_$tag] $master]
+  }
+}
+set_thread_count 12
+set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_layers -]
+
+# Extracted parasitics
+# The kit has one extraction rule set, used for both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/before_repair.spef
+read_spef -corner slow $out_dir/before_repair.spef
+read_spef -corner fast $out_dir/before_repair.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before_repair.rpt
+step_done extraction
+
+# Repair and incremental route
+# Global-route estimates missed some slews that extraction shows, so the
+# repair runs once more on the extracted nets when extraction shows a miss.
+# Fill goes back ahead of the new routes, for the same reason as before the
+# first route.
+# repair_timing undoes a move that did not pay by building its nets again
+# without wires, so the reroute also takes up every net without a wire.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set repair [expr {$misses > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_margin}]
+puts "repair: $misses slew and capacitance misses after extraction, repair $repair"
+if {$repair} {
+  set snap [reroute_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  # The new wires are estimated by wire load models (EST-0027), so the
+  # repair keeps small margins.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 2 -repair_tns 100
+  repair_hold_with_delay_cells $routed_hold_margin 5
+
+  # Only new and resized cells move, so that the other wires stay valid.
+  # They are placed with a site of padding on each side: in run 016's first
+  # try, a new BUFx2 (wire13921) legalized against a kept NOR2x1 left a
+  # marker between its output and the NOR2x1's input on M2 that two reroute
+  # passes did not clear.
+  set block [ord::get_db_block]
+  set old_insts [dict get $snap insts]
+  set locked {}
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend moving $inst
+    }
+  }
+  puts "repair: [llength $moving] new or resized cells placed with padding: [lsort [lmap inst $moving {$inst getName}]]"
+  if {[llength $moving] > 0} {
+    set_placement_padding -instances $moving -left $padding_sites -right $padding_sites
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement $fills
+  global_connect
+  reroute_changed $snap $out_dir
+  check_placement -verbose
+  step_done repair_routed
+}
+
+check_antennas -report_file $out_dir/antennas.rpt
+if {![design_is_routed]} {
+  error "repair: nets left unrouted"
+}
+report_design_area
+
+save_stage repair
