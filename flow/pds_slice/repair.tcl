@@ -82,8 +82,10 @@ if {$repair} {
     }
   }
   puts "repair: [llength $moving] new or resized cells placed with padding: [lsort [lmap inst $moving {$inst getName}]]"
-  if {[llength $moving] > 0} {
-    set_placement_padding -instances $moving -left $padding_sites -right $padding_sites
+  # set_placement_padding takes timer instances only, so the database
+  # instances go to the placer's own call.
+  foreach inst $moving {
+    dpl::set_padding_inst $inst $padding_sites $padding_sites
   }
   detailed_placement
   foreach inst $locked {
