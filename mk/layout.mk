@@ -25,13 +25,14 @@ $(FLOW_DIR)/route/key: $(FLOW_DIR)/grt/$(FLOW_TOP).odb FORCE
 $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 	$(call flow_run,route,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/route.tcl)
 
-# Repair on extracted parasitics and incremental route, a stage of its own
+# Repair on extracted parasitics and a new detailed route, a stage of its own
 # so that a change to it leaves the detailed route alone
 $(FLOW_DIR)/repair/key: $(FLOW_DIR)/route/$(FLOW_TOP).odb FORCE
-	$(call flow_key,$< $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
+	$(call flow_key,$< $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
 
 $(FLOW_DIR)/repair/$(FLOW_TOP).odb: $(FLOW_DIR)/repair/key
 	$(call flow_run,repair,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair.tcl)
+	$(call flow_run,repair_route,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_route.tcl)
 
 # ECO on the routed database: port buffers and slew repair on extracted
 # parasitics, legalized with every other cell locked. Only the changed nets

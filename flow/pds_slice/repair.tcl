@@ -1,6 +1,8 @@
-# Repair of pds_slice on its extracted parasitics, with an incremental route
+# Repair of pds_slice on its extracted parasitics, first session
 # The routing stage's database is kept as it is, so that a change here
-# reruns only this stage.
+# reruns only this stage. This session extracts, repairs and legalizes, and
+# writes the repaired placement with its guides; repair_route.tcl routes it
+# in a session of its own (see there).
 source flow/pds_slice/setup.tcl
 source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
@@ -40,13 +42,11 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before_repair.rpt
 step_done extraction
 
-# Repair and incremental route
+# Repair
 # Global-route estimates missed some slews that extraction shows, so the
 # repair runs once more on the extracted nets when extraction shows a miss.
 # Fill goes back ahead of the new routes, for the same reason as before the
 # first route.
-# repair_timing undoes a move that did not pay by building its nets again
-# without wires, so the reroute also takes up every net without a wire.
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set repair [expr {$misses > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_margin}]
 puts "repair: $misses slew and capacitance misses after extraction, repair $repair"
@@ -57,10 +57,13 @@ if {$repair} {
   # The new wires are estimated by wire load models (EST-0027), so the
   # repair keeps small margins.
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 2 -repair_tns 100
+  # The next session routes every net again, which moves setup by a few
+  # ps, so the setup margin is wider than at global route.
+  repair_timing -setup -setup_margin 8 -repair_tns 100
   repair_hold_with_delay_cells $routed_hold_margin 5
 
-  # Only new and resized cells move, so that the other wires stay valid.
+  # Only new and resized cells move, so that the placement stays the one
+  # that the global route and the first detailed route were made for.
   # They are placed with a site of padding on each side: in run 016's first
   # try, a new BUFx2 (wire13921) legalized against a kept NOR2x1 left a
   # marker between its output and the NOR2x1's input on M2 that two reroute
@@ -94,15 +97,24 @@ if {$repair} {
   check_placement -verbose
   filler_placement $fills
   global_connect
-  reroute_changed $snap $out_dir
+
+  # Every signal wire goes, and the next session routes the whole design
+  # from the guides. In run 016 the incremental reroute of the changed nets
+  # alone, in a session opened from the routed database, stopped with a
+  # segmentation fault after a connectivity break on an untouched port net
+  # (dose_out_data[13]), and that session held up to 48 GB with the
+  # parasitics loaded.
+  global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[reroute_signal_net $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "repair: wires of $destroyed signal nets removed for the new route"
   check_placement -verbose
-  step_done repair_routed
+  step_done repair
 }
 
-check_antennas -report_file $out_dir/antennas.rpt
-if {![design_is_routed]} {
-  error "repair: nets left unrouted"
-}
-report_design_area
-
-save_stage repair
+write_db $out_dir/placed.odb

@@ -1,0 +1,37 @@
+# Repair of pds_slice on its extracted parasitics, second session: route
+# The first session (repair.tcl) wrote the repaired placement with every
+# signal wire removed, or the routed database unchanged when extraction
+# showed nothing to repair. This session loads no timing libraries, so the
+# detailed route has the memory that it has in the routing stage.
+source flow/pds_slice/setup.tcl
+source flow/pds_slice/setup_layout.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+set out_dir $build_dir/repair
+read_db $out_dir/placed.odb
+step_done open
+
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[reroute_signal_net $net] && [reroute_unrouted_net $net]} {
+    incr unrouted
+  }
+}
+puts "repair: $unrouted signal nets without a wire"
+if {$unrouted > 0} {
+  # The same threads and settings as the routing stage's detailed route
+  set_thread_count 12
+  set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_layers -]
+  detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
+    -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+  step_done detailed_route
+}
+
+check_antennas -report_file $out_dir/antennas.rpt
+if {![design_is_routed -verbose]} {
+  error "repair: nets left unrouted"
+}
+report_design_area
+save_stage repair

@@ -186,7 +186,7 @@ off. The project writes no checks of its own for what that command judges.
 | `make bench` | every run of the top-level bench on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with an incremental route, final database, netlist, SDC and SPEF, GDS |
+| `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, final database, netlist, SDC and SPEF, GDS |
 | `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
 | `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
 | `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
