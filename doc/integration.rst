@@ -285,29 +285,19 @@ timing with the netlist and SPEF is the reference.
 Not signed off
 --------------
 
-The views and the figures above come from run 013, which gave SIGNOFF
-FAIL. The later run 014 (a new synthesis and grid, SIGNOFF FAIL) is the
-last full run; its views were not taken over, because its layout has two
-shorts. These items are open after run 014:
+Run 016 gave SIGNOFF PASS, and the committed abstract and models in
+``views/`` are its own. The figures in the sections above still come from
+run 013 where they name it; run 016's figures are in its record and the
+README. Two items keep the slice from being signed off:
 
-* The RTL compare of the final netlist does not prove 4,274 of 12,065
-  registers equal to the RTL (5,353 of 11,994 in run 013). Equivalence
-  with the synthesized netlist and every gate-level bench run pass.
-* Two shorts between signal nets (on M4 and M6 near x = 300.8 um, y = 7 um)
-  that the routing stage's last incremental reroute left, so routing and
-  LVS fail.
-* The grid check: 34 M8 strap pieces on VSS near the west core edge met no
-  via of their net, so VSS was not in one piece and the IR analysis did
-  not run. The flow now leaves such pieces out; no sign-off run has
-  followed. Run 013's partial run, on its own grid, read a static drop of
-  1.32% (9.2 mV) on the worse rail at the workload's power, against 3%.
-* The slice's own rule on clock trunk wire below M6 fails, with 173.38 um
-  on 112 trunk nets. The other two rules hold: no pin-dense cell without
-  padding (0 of 22,438) and no shape on a reserved M7 track (0 of
-  166,445).
+* The slice's own rule on clock trunk wire below M6 fails, with 61.66 um
+  on 115 trunk nets in pieces of 3.90 um at most (run 016). The other two
+  rules hold: no pin-dense cell without padding (0 of 22,293) and no shape
+  on a reserved M7 track (0 of 167,382).
+* Run 016 was resumed from kept stages; no ``make signoff`` from a clean
+  checkout has yet given the figures, so there is no release 1.0.
 
-In run 014 the kit's deck found no marker in the windows it checked
-(run 013: 390 on the grid's M8 and M9).
+Hold inside the slice is +9.6 ps at FF after extraction in run 016.
 
 ``make rule-report`` writes all three rules of the final layout in one
 report.

@@ -8,42 +8,40 @@ out on a second 128-bit stream. A 256-bit stripe bus passes through it on its
 own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 (`core_clk`, 943 ps) and 800 MHz (`stripe_clk`).
 
-![routed layout of run 014](runs/layout.png)
+![routed layout of run 016](runs/layout.png)
 
 ## Status
 
-**Not signed off, and not released.** There is no release 1.0: the last
-full sign-off run gave SIGNOFF FAIL, and `signoff/pending` lists the open
-own rule with its figure and cause. The last full run is run 015 (`make
-signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder,
-commit 19b792b to placement and ed25f68 from the clock tree on, see
-`runs/015_keepdc_marker_retry.rst`). Its verdict:
+**Not signed off as closure asks, and not released.** Run 016 gave
+SIGNOFF PASS, but the project's own clock-trunk rule is still unmet
+(61.66 um of trunk wire below M6 after three attempts, `signoff/pending`),
+and run 016 was resumed from kept stages, not one run from a clean
+checkout. There is no release 1.0. Run 016 (`make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder, commit
+cb520b1 to global route, e9a20d3 for the routing stage, 914d5a7 for the
+repair stage and d653a45 from the views on; see
+`runs/016_trunk_guides_repair_stage.rst`) gave:
 
 ```
-SIGNOFF FAIL pds_slice (not signed off): 24 passed; failed: routing, drc, slack, electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-Closed in run 015: rtl (synthesis keeps don't-care bits), grid, ir
-(1.06%, 7.44 mV) and lvs. Open:
+Closed in run 016: routing and drc (0 markers), slack (+9.2 ps at SS),
+electrical and rebuilt, with every check of run 015 that passed. Open:
 
-- the routing stage stopped after its reroute left 2 M4 markers between
-  `stripe_in_data[28]` and a VDD stack pad, and sign-off judged the
-  routing stage's first save, before the repair on extracted parasitics:
-  routing and drc (those 2 markers), slack (-1.9 ps at SS, which the
-  repair had fixed) and electrical (13 pins over 320 ps at SS). Commit
-  5a914c3 widens the later reroute passes; no run has followed it;
-- rebuilt: `views/` holds run 013's abstract and models;
-- the own clock-trunk rule (161.61 um below M6). Two probes in run 015's
-  record found the cause (M7 guides over columns of rail stacks, where
-  the detailed router finds no free track) and did not close it.
+- the own clock-trunk rule: 61.66 um below M6 in pieces of 3.90 um at
+  most (run 015: 161.61 um). Widening the trunk guides before detailed
+  routing, the third attempt, is in the flow; the rest is short jogs just
+  beyond the rule's 1 um of pin access;
+- a `make signoff` from a clean checkout of the current commit, which the
+  release needs; run 016's routing-stage database is the first try's save,
+  copied to the new stage (its record says why that equals the committed
+  script's result).
 
-The rows of the table below still come from run 014 where they name it;
-run 015's figures are in its record.
-
-Figures in this README come from run 014 unless a row names another run.
-RTL figures come from commit 705dac8, which is also the frozen RTL. CI
-passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty HOME,
-in 889 s; later commits change records only.
+The rows of the table below come from run 016 unless they name another
+run. RTL figures come from commit 705dac8, which is also the frozen RTL.
+CI passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty
+HOME, in 889 s; no CI run has followed the flow changes of run 016.
 
 ### RTL freeze
 
@@ -62,67 +60,65 @@ units apart leaves a tie cell for each constant between units
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| outline | die area at most 44,411 um2, aspect 2.2 | 44,047.8 um2, 311.296 x 141.498 um | 014 | met |
-| cell count | about 100,000 (ceiling 1.5 times) | 93,871 after synthesis, 100,003 placed | 014 | met |
+| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 016 | met |
+| cell count | about 100,000 (ceiling 1.5 times) | 93,327 after synthesis, 99,466 placed | 016 | met |
 | SRAM macros | 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | 001 | met |
-| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 014 | met |
-| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 014 | met |
+| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 016 | met |
+| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 016 | met |
 | dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 014 | met |
 | stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 014 | met |
-| mutants | as locked | 90% overall, 95% in control logic | 014 | met |
-| line and branch coverage | 90% | 100% and 100% | 014 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +5.1 / +171.5 / +233.9 ps | 014 | met |
-| setup, shift, SS | slack >= 0 | +415.6 ps | 014 | met |
-| hold, both modes, SS / TT / FF | slack >= 0 | +31.5 / +21.4 / +9.4 ps | 014 | met |
-| port-register skew | 5% of the period or 30 ps | 12.4 ps | 014 | met |
-| clock-pin slew at TT | at most 60 ps | 36.0 ps | 014 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 014 | met |
-| port buffers | a buffer at each switching port | electrical passed | 014 | met |
-| static IR drop | 3% per rail | not run in run 014 (VSS not in one piece, see grid); run 013's partial run read 1.32% (9.2 mV) | 014 | open |
-| routing | no marker | 2 shorts (M4, M6) left by the routing stage's reroute | 014 | open |
-| DRC | no class beyond a stock block | 0 markers in the 96 windows drawn (run 013: 390) | 014 | met |
-| LVS | clean | 2 shorts, the routing ones (run 013: pass, fakeram as black boxes) | 014 | open |
-| RTL compare of the final netlist | every register | 4,274 of 12,065 registers' next states not proved; macro inputs pass | 014 | open |
-| supply pins on their nets | every pin | grid failed: 34 VSS M8 pieces cut off (fix in 13b9586, not yet run) | 014 | open |
-| SLVT share | at most 28% of instances | 0.2% (240 of 98,912, routed) | 014 | met |
-| starting utilization | 50% with padding | 49.89% (floorplan check) | 014 | met |
-| clock trunk wire below M6 | zero | 173.38 um on 112 trunk nets | 014 | open |
-| unpadded pin-dense cells | zero | 0 of 22,438 in the routed layout | 014 | met |
-| shapes on reserved M7 tracks | zero | 0 of 166,445 M7 shapes, routed | 014 | met |
-| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 014 | met |
-| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 014 | met |
+| mutants | as locked | 90% overall, 95% in control logic | 016 | met |
+| line and branch coverage | 90% | 100% and 100% | 016 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +9.2 / +148.5 / +221.6 ps | 016 | met |
+| setup, shift, SS | slack >= 0 | +412.7 ps | 016 | met |
+| hold, both modes, SS / TT / FF | slack >= 0 | +25.5 / +17.2 / +9.6 ps | 016 | met |
+| port-register skew | 5% of the period or 30 ps | 9.0 ps | 016 | met |
+| clock-pin slew | at most 60 ps at TT | 33.1 ps | 016 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 016 | met |
+| port buffers | a buffer at each switching port | electrical passed | 016 | met |
+| static IR drop | 3% per rail | 1.06% (7.45 mV) at 69.64 mW | 016 | met |
+| routing | no marker | routing passed, 0 markers | 016 | met |
+| DRC | no class beyond a stock block | drc passed | 016 | met |
+| LVS | clean | lvs passed (fakeram as black boxes) | 016 | met |
+| RTL compare of the final netlist | every register | rtl passed; 28 of 37,449 compare points rest on random cycles | 016 | met |
+| supply pins on their nets | every pin | grid passed | 016 | met |
+| SLVT share | at most 28% of instances | 0.3% (265 of 98,375, routed) | 016 | met |
+| starting utilization | 50% with padding | 49.88% (floorplan check) | 016 | met |
+| clock trunk wire below M6 | zero | 61.66 um on 115 trunk nets | 016 | open |
+| unpadded pin-dense cells | zero | 0 of 22,293 in the routed layout | 016 | met |
+| shapes on reserved M7 tracks | zero | 0 of 167,382 M7 shapes, routed | 016 | met |
+| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 016 | met |
+| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 016 | met |
 
-Power in the workload is 69.5 mW, 39.2 mW of it in the macros (run 014).
+Power in the workload is 69.64 mW, 39.19 mW of it in the macros (run 016).
 Macro timing, power and IR drop rest on the fakeram typical-only views and
 the assumed 4 mW per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
-- Clock trunks: 173.38 um of trunk wire below M6 on 112 trunk nets in run
-  014 (174.76 um in run 013, 66.32 um in run 011). In run 013, 95.3 um of
-  it lay in 25 pieces of 2 to 13.4 um, the longer ones vertical runs on M5,
-  and the rest in jogs under 2 um. The global-route guides keep the trunks
-  on M6 and M7. No run has yet aimed at it.
-- Routing: in run 015 the routing stage's reroute after its repair on
-  extracted parasitics left 2 markers against a VDD stack pad, routed the
-  one signal net of them alone three more times with the same result, and
-  then stopped on `design_is_routed`, which named nets that no pass had
-  touched (ODB-0232); that cause is not known. Commit 5a914c3 makes the
-  later passes take up the nets around a marker; not yet run.
-- The route-stage repair after extraction prints "no estimated
-  parasitics. Using wire load models" (EST-0027) and found 4 of the 35
-  slew and capacitance misses that extraction showed (run 015), so it may
-  not see the extracted parasitics.
+- Clock trunks: 61.66 um of trunk wire below M6 on 115 trunk nets in run
+  016 (161.61 um in run 015, 173.38 um in run 014), after the trunk guides
+  were widened before detailed routing. Pieces are 3.90 um long at most:
+  jogs between the cells' pins and the M6 and M7 trunks, just beyond the
+  1 um of pin access that the rule sets apart.
+- The repair stage routes the whole design again after its repair (about
+  42 minutes), because its incremental reroute of the changed nets, in a
+  session opened from the routed database, stopped with a segmentation
+  fault on an untouched port net (run 016). The repair sees the new nets
+  through wire load models only (EST-0027), so it keeps margins (10% slew
+  and capacitance, 8 ps setup).
+- The incremental reroute (`flow/lib/reroute.tcl`) is still used by the
+  ECO stage; a pass that leaves the same markers as the one before is not
+  detected, so its later passes can repeat in vain (run 016, first try).
+- Run 016 is not one run from a clean checkout: its routing-stage database
+  is the first try's save, copied to the split routing stage, and its
+  views check failed once before the commit with its views had reached
+  the clone (passed when run again).
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
   select registers by unit match their unit-level names
   (`flow/lib/register_names.tcl`, `build/flow/synth/registers.txt`).
-- IR drop: no full run has read it since run 013's partial run (1.32%).
-  The own estimate at placement (at the timer's default activity, 143 mW
-  against 69.5 mW in the workload) read 4.11% on VDD and 6.32% on VSS in
-  run 013, and is only a comparison between grids
-  (`runs/013_per_unit_mapping.rst`).
 - The global-route stage buffers ports again because timing-driven
   placement and repair remove port buffers (14 in run 013). The logic's
   net then keeps the port's name until the final stage renames it (9 nets
@@ -134,7 +130,7 @@ the assumed 4 mW per macro, so they are estimates.
 - The ECO stage (`make eco`) stopped in its port-buffer step on run 014's
   routed database (RSZ-3017), and a scratch reroute of run 014's four
   shorted nets stopped with DRT-0626 (no guides); no ECO result exists.
-- Hold at FF is +9.4 ps after extraction (run 014).
+- Hold at FF is +9.6 ps after extraction (run 016).
 - CI passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty
   HOME; the steps took 889 s together (flow through placement 447 s, the
   function checks 311 s).
@@ -168,7 +164,7 @@ the assumed 4 mW per macro, so they are estimates.
 | `scripts/checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs, run records, layout pictures |
-| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views`, run 013 database) |
+| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views`, run 016 database) |
 
 ## Tools
 
