@@ -10,7 +10,10 @@ first try's repair left a marker that its reroute passes did not clear
 (below) and was stopped in its third pass. Commit db39959 then split the
 repair on extracted parasitics off the routing stage into a stage of its
 own and gave the repair's new cells padding; the clone was brought to
-db39959 and ``make signoff`` went on from the new repair stage.
+db39959 and ``make signoff`` went on from the new repair stage. That
+stage was tried three times (below), at db39959, b57c6cb and 914d5a7; the
+last gave the layout that was signed off. The clone was brought to
+d653a45, which adds this run's views, before the sign-off command ran.
 
 The routing stage's database of this run is the first try's save after
 its detailed route (``before_repair.odb``), copied to the new stage's
@@ -19,11 +22,13 @@ try's up to that save, followed by a ``design_is_routed`` check, which
 does not change the database. A run from a clean checkout of db39959
 routes it again.
 
-Against run 015 the run carries four changes: nets that the repair leaves
-without a wire are routed again, and the routing stage no longer leaves a
-database behind when its repair fails (cb520b1); the clock trunk guides
-are widened before detailed routing (e9a20d3); the repair is a stage of
-its own and places its new cells with padding (db39959).
+Against run 015 the run carries these changes: nets that the repair
+leaves without a wire are routed again, and the routing stage no longer
+leaves a database behind when its repair fails (cb520b1); the clock trunk
+guides are widened before detailed routing (e9a20d3); the repair is a
+stage of its own and places its new cells with padding (db39959,
+b57c6cb); the repaired design is routed again whole, in a session of its
+own (914d5a7).
 
 Clock trunk, third attempt
 --------------------------
