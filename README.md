@@ -40,8 +40,8 @@ electrical and rebuilt, with every check of run 015 that passed. Open:
 
 The rows of the table below come from run 016 unless they name another
 run. RTL figures come from commit 705dac8, which is also the frozen RTL.
-CI passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty
-HOME, in 889 s; no CI run has followed the flow changes of run 016.
+CI passed 8 of 8 steps on a fresh clone of commit c0992de with an empty
+HOME, in 872 s; later commits change records only.
 
 ### RTL freeze
 
@@ -131,9 +131,9 @@ the assumed 4 mW per macro, so they are estimates.
   routed database (RSZ-3017), and a scratch reroute of run 014's four
   shorted nets stopped with DRT-0626 (no guides); no ECO result exists.
 - Hold at FF is +9.6 ps after extraction (run 016).
-- CI passed 8 of 8 steps on a fresh clone of commit b805a72 with an empty
-  HOME; the steps took 889 s together (flow through placement 447 s, the
-  function checks 311 s).
+- CI passed 8 of 8 steps on a fresh clone of commit c0992de with an empty
+  HOME; the steps took 872 s together (flow through placement 454 s, the
+  function checks 299 s).
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
