@@ -35,6 +35,23 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 step_done clock_tree_synthesis
 
+# Trunk spacing on M6
+# The tree's non-default rules double the spacing of its upper nets on
+# every layer. The routing stage draws trunk lanes on M6 (flow/lib/trunks.tcl):
+# obstructions on the centre lines of the tracks that the rail stacks' pads
+# block, one M6 pitch from the free tracks, so that a wire with double
+# spacing can take no lane at all, and the nets with the rule left M6 for M4
+# beside them (run 018 record). The rules keep double spacing on M7, where
+# the trunks run along the stack columns, and take the layer's own spacing
+# on M6.
+set m6 [[ord::get_db_tech] findLayer M6]
+set ndr_rules 0
+foreach rule [[ord::get_db_block] getNonDefaultRules] {
+  [$rule getLayerRule $m6] setSpacing [$m6 getSpacing]
+  incr ndr_rules
+}
+puts "cts: M6 spacing of $ndr_rules non-default rules set to [ord::dbu_to_microns [$m6 getSpacing]] um"
+
 # SRAMs on the register tree
 set index 0
 foreach pin $macro_pins {

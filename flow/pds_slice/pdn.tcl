@@ -42,6 +42,50 @@ add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1
 
 pdngen -failed_via_report $build_dir/pdn/failed_vias.rpt
 
+# Stack pads on M6
+# pdngen encloses each stack's M5-M6 and M6-M7 cuts on M6 on all four
+# sides and adds a DRCFILL patch for the minimum area: a pad 54 nm tall.
+# Wider than 0.033 um, it asks 0.072 um of M6 spacing, so that no M6 track
+# passed both a VDD and a VSS column of stacks, and the trunks on M6 jogged
+# through M5 beside the columns (run 017 record). The pads take the shape
+# of the kit's default vias instead, enclosed along M6 only: 46 x 32 nm for
+# the M5-M6 cut and 70 x 32 nm for the M6-M7 cut, whose 0.00224 um2 meets
+# the minimum area of 0.0021875 um2, and the patches go.
+set stack_vias {}
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[string match via5_6_* [$via getName]]} {
+    $params setXTopEnclosure [um $m6_pad_enclosure_m56]
+    $params setYTopEnclosure 0
+  } elseif {[string match via6_7_* [$via getName]]} {
+    $params setXBottomEnclosure [um $m6_pad_enclosure_m67]
+    $params setYBottomEnclosure 0
+  } else {
+    continue
+  }
+  $via setViaParams $params
+  lappend stack_vias [$via getName]
+}
+set patches 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set gone {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "DRCFILL" && [[$box getTechLayer] getName] eq "M6"} {
+        lappend gone $box
+      }
+    }
+    foreach box $gone {
+      odb::dbSBox_destroy $box
+      incr patches
+    }
+  }
+}
+puts "pdn: M6 pads of [llength $stack_vias] stack vias enclosed along M6 only ($stack_vias), $patches M6 patches removed"
+
 # M8 straps
 # Every rail position gets an M8 strap of the rail's net across the whole
 # core, over the macros too, drawn after the grid, because pdngen repairs

@@ -24,9 +24,18 @@ if {$unrouted > 0} {
   # The same threads and settings as the routing stage's detailed route
   set_thread_count 12
   set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_layers -]
+  # The trunk guides come widened from the routing stage; the lanes are
+  # drawn again around them (flow/lib/trunks.tcl).
+  set trunks [clock_trunk_nets]
+  set lanes [trunk_lanes_add $trunks $trunk_lane_reach]
+  puts "repair: $lanes trunk lane obstructions on M6 in the guides of [llength $trunks] trunk nets"
   detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
     -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
   step_done detailed_route
+  set removed [trunk_lanes_remove]
+  if {$removed != $lanes} {
+    error "repair: $removed trunk lane obstructions removed of $lanes"
+  }
 }
 
 check_antennas -report_file $out_dir/antennas.rpt

@@ -6,73 +6,6 @@ foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
 
-# Clock trunk nets: clock nets that reach only clock buffers, inverters,
-# clock gates and delay cells, as the clock trunk rule counts them
-proc clock_trunk_nets {} {
-  set trunks {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] == 0} {
-      continue
-    }
-    set tree 1
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set tree 0
-        break
-      }
-    }
-    if {$tree} {
-      lappend trunks $net
-    }
-  }
-  return $trunks
-}
-
-# Each guide of the nets on a layer of the widths dict (layer name to
-# gcells) is widened across the layer's direction by that many gcells on
-# each side, within the die. It returns the number of guides widened.
-proc guides_widen {nets widths} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-  set die [$block getDieArea]
-  set widened 0
-  foreach net $nets {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested
-      set name [$layer getName]
-      if {[dict exists $widths $name] && [dict get $widths $name] > 0} {
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        if {[$layer getDirection] eq "VERTICAL"} {
-          set reach [expr {[dict get $widths $name] * $pitch_x}]
-          set x0 [expr {max([$die xMin], $x0 - $reach)}]
-          set x1 [expr {min([$die xMax], $x1 + $reach)}]
-        } else {
-          set reach [expr {[dict get $widths $name] * $pitch_y}]
-          set y0 [expr {max([$die yMin], $y0 - $reach)}]
-          set y1 [expr {min([$die yMax], $y1 + $reach)}]
-        }
-        set box [odb::new_Rect]
-        $box init $x0 $y0 $x1 $y1
-        incr widened
-      }
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-  }
-  return $widened
-}
-
 # Trunk guides are widened by these gcells on each side, across the layer's
 # direction, before detailed routing. The trunks routed alone on run 014's
 # global-routed database had 160.24 um below M6 with the global router's
@@ -115,8 +48,11 @@ step_done fill
 # router off those tracks and the tracks beside them, and it took M5 below
 # the guide instead (run 015 record, clock trunk probes). The trunk guides
 # are widened so that the router can reach a free track of the same layer.
-set widened [guides_widen [clock_trunk_nets] $trunk_guide_widening]
+set trunks [clock_trunk_nets]
+set widened [guides_widen $trunks $trunk_guide_widening]
 puts "route: $widened clock trunk guides widened ($trunk_guide_widening gcells a side)"
+set lanes [trunk_lanes_add $trunks $trunk_lane_reach]
+puts "route: $lanes trunk lane obstructions on M6 in the guides of [llength $trunks] trunk nets"
 step_done trunk_guides
 
 # Detailed routing is most of the run, so it gets more threads than the
@@ -126,6 +62,10 @@ set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_la
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 step_done detailed_route
+set removed [trunk_lanes_remove]
+if {$removed != $lanes} {
+  error "route: $removed trunk lane obstructions removed of $lanes"
+}
 if {![design_is_routed -verbose]} {
   error "route: nets left unrouted"
 }

@@ -105,6 +105,11 @@ set m9_pitch 5.12
 set m9_finger_width 0.096
 set m9_wide_width 0.8
 set m9_wide_shift 1.408
+# M6 enclosure of the stacks' M5-M6 and M6-M7 cuts along M6 (none across
+# it): the kit's default M5-M6 via, and an M6-M7 pad long enough that the
+# pair meets the M6 minimum area
+set m6_pad_enclosure_m56 0.011
+set m6_pad_enclosure_m67 0.019
 set m89_via VIA89
 set m89_cut_pitch 0.114
 set bump_pitch 50.0

@@ -3,6 +3,11 @@
 # Clock tree
 # Trunks route on M6 and M7 only, and their estimates use M6.
 set trunk_layers {M6 M7}
+# An M6 track whose centre lies nearer than this to a row of rail-stack pads
+# can't pass them: half a pad (0.016 um) and the end-of-line window of the
+# pad's short ends (0.04 um) put the edge of a wire 0.056 um off, half a
+# wire adds 0.016, and 0.008 um is margin (flow/lib/trunks.tcl).
+set trunk_lane_reach 0.080
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 16
