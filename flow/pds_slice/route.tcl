@@ -13,6 +13,49 @@ foreach file [lsort [glob flow/lib/*.tcl]] {
 # (1.14 um), and 55.71 um with M6 widened by one gcell as well, in pieces
 # of 1.89 um at most (run 016 record).
 set trunk_guide_widening {M6 1 M7 2}
+
+# Trunk guides below M6 are kept only over the net's own cells and ports,
+# for pin access. With the global router's guides, the detailed router ran
+# trunks between nearby clock buffers on M2 and M3 (up to 2.25 um in one
+# piece); with the guides clipped, such wire fell from 20.99 to 10.41 um on
+# the trunks routed alone (run 018 record). It returns the guides kept.
+proc guides_clip_low {nets} {
+  set kept 0
+  foreach net $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      if {[$layer getRoutingLevel] >= 6} {
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+        continue
+      }
+      foreach cell $boxes {
+        set x0 [expr {max([$box xMin], [$cell xMin])}]
+        set y0 [expr {max([$box yMin], [$cell yMin])}]
+        set x1 [expr {min([$box xMax], [$cell xMax])}]
+        set y1 [expr {min([$box yMax], [$cell yMax])}]
+        if {$x0 < $x1 && $y0 < $y1} {
+          set clipped [odb::new_Rect]
+          $clipped init $x0 $y0 $x1 $y1
+          odb::dbGuide_create $net $layer $via_layer $clipped $congested
+          incr kept
+        }
+      }
+    }
+  }
+  return $kept
+}
 open_stage_corners grt
 puts "route: [set_pin_dense_padding] pin-dense masters padded"
 step_done open
@@ -51,6 +94,7 @@ step_done fill
 set trunks [clock_trunk_nets]
 set widened [guides_widen $trunks $trunk_guide_widening]
 puts "route: $widened clock trunk guides widened ($trunk_guide_widening gcells a side)"
+puts "route: [guides_clip_low $trunks] clock trunk guides below M6 kept over the nets' cells and ports"
 set lanes [trunk_lanes_add $trunks $trunk_lane_reach]
 puts "route: $lanes trunk lane obstructions on M6 in the guides of [llength $trunks] trunk nets"
 step_done trunk_guides
