@@ -6,7 +6,8 @@ import sys
 
 # A trunk net reaches only clock buffers, inverters and clock gates, never a
 # register or macro clock pin. Wire within a short reach of the cells that it
-# connects is pin access and is reported apart.
+# connects, or of its port's pin shape for a clock root, is pin access and is
+# reported apart.
 LOW_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
 PIN_REACH_UM = 1.0
 TREE_CELLS = re.compile(r"^(BUF|INV|ICG|HB)")
@@ -64,6 +65,23 @@ def main():
             elif name:
                 via_layers[name.group(1)] = re.findall(r"\+ RECT (\S+)", entry)
 
+    ports = {}
+    pins = sections(text, "PINS")
+    if pins is None:
+        fail(f"no PINS section in {def_path}")
+    for entry in pins.split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        rects = re.findall(r"\+ LAYER \S+ (?:\+ MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not name or not placed:
+            continue
+        if not rects:
+            fail(f"port {name.group(1)} has no pin shape")
+        # The shape's reach from the pin's origin in any orientation
+        reach = max(abs(int(value)) for rect in rects for value in rect) / dbu
+        x, y = int(placed.group(1)) / dbu, int(placed.group(2)) / dbu
+        ports[name.group(1)] = (x - reach, y - reach, x + reach, y + reach)
+
     components = sections(text, "COMPONENTS")
     nets = sections(text, "NETS")
     if components is None or nets is None:
@@ -91,6 +109,7 @@ def main():
         net = head.group(1)
         pins = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry.split("+", 1)[0])
         insts = [inst for inst, _ in pins if inst != "PIN"]
+        port_names = [port for inst, port in pins if inst == "PIN"]
         if not insts:
             continue
         masters = []
@@ -102,6 +121,10 @@ def main():
             continue
         trunk_nets += 1
         boxes = [cells[inst][1] for inst in insts]
+        for port in port_names:
+            if port not in ports:
+                fail(f"net {net} names port {port}, which PINS lacks")
+            boxes.append(ports[port])
 
         routed = re.search(r"\+ ROUTED(.*)", entry, re.S)
         if not routed:
@@ -152,7 +175,7 @@ def main():
     total = sum(low_um.values())
     by_layer = ", ".join(f"{layer} {low_um[layer]:.2f}" for layer in sorted(low_um)) or "none"
     figure = (f"{total:.2f} um of trunk wire below M6 on {trunk_nets} trunk nets ({by_layer}); "
-              f"{access_um:.2f} um of pin access within {PIN_REACH_UM} um of the cells")
+              f"{access_um:.2f} um of pin access within {PIN_REACH_UM} um of the cells and ports")
     if total > 0.0:
         print(f"FAIL clock_trunk: {figure}; longest {worst[0]:.2f} um on {worst[1]}")
         sys.exit(1)
