@@ -51,6 +51,21 @@ pdngen -failed_via_report $build_dir/pdn/failed_vias.rpt
 # of the kit's default vias instead, enclosed along M6 only: 46 x 32 nm for
 # the M5-M6 cut and 70 x 32 nm for the M6-M7 cut, whose 0.00224 um2 meets
 # the minimum area of 0.0021875 um2, and the patches go.
+# A placed via keeps its outline, not its origin, so the vias whose outline
+# the change widens are placed again at their origins: kept in place, the
+# M6-M7 cut stood 8 nm east of its stack, and M7 bent at every stack
+# (M7.AUX.3, 24,334 markers in run 018).
+set placed_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"
+          && [string match {via[56]_[67]_*} [[$box getBlockVia] getName]]} {
+        lappend placed_vias [list $swire [$box getBlockVia] {*}[$box getViaXY] [$box getWireShapeType] $box]
+      }
+    }
+  }
+}
 set stack_vias {}
 foreach via [$block getVias] {
   if {![$via hasParams]} {
@@ -69,6 +84,37 @@ foreach via [$block getVias] {
   $via setViaParams $params
   lappend stack_vias [$via getName]
 }
+set moved 0
+set seen [dict create]
+foreach placed $placed_vias {
+  lassign $placed swire via x y type box
+  if {[$box getViaXY] ne [list $x $y]} {
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $via $x $y $type
+    incr moved
+  }
+}
+set off 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"
+          && [string match {via[56]_[67]_*} [[$box getBlockVia] getName]]} {
+        dict incr seen [list {*}[$box getViaXY] [[$box getBlockVia] getName]]
+      }
+    }
+  }
+}
+foreach placed $placed_vias {
+  lassign $placed swire via x y
+  if {![dict exists $seen [list $x $y [$via getName]]]} {
+    incr off
+  }
+}
+if {$off > 0} {
+  error "pdn: $off stack vias off their origins"
+}
+puts "pdn: $moved of [llength $placed_vias] stack vias placed again at their origins"
 set patches 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
