@@ -34,12 +34,24 @@ Closed: routing and drc (0 markers), slack (+9.2 ps at SS), electrical,
 IR drop, rebuilt views, and every other check of the sign-off command;
 padding and reserved tracks of the own rules. Open:
 
-- the own clock-trunk rule: 61.66 um below M6 in pieces of 3.90 um at
-  most (run 015: 161.61 um). A third of it (183 M5 pieces, 21.68 um) is
-  track changes of M6 trunks at the columns of rail stacks, whose M6
-  shapes are wide enough to bar the M6 tracks near their rail. Probes of
-  narrower shapes removed a quarter of those (run 017 record), and no
-  fourth attempt is in the flow.
+- the own clock-trunk rule: 61.66 um below M6 in release 1.0, in pieces of
+  3.90 um at most (run 015: 161.61 um).
+
+**After release 1.0 (commits a048507 to b8c5b6d), a fourth attempt at the
+clock-trunk rule is in the flow and not yet signed off.** The rail stacks'
+M6 pads are 32 nm tall, the detailed routes mark the M6 tracks that the
+pads bar inside the trunks' guides (trunk lanes), the trunks' guides below
+M6 are kept only over their own cells, and the clock tree's non-default
+rules keep double spacing on M7 only. Run 018 (`runs/018_trunk_lanes.rst`,
+a clean clone of a048507, resumed at the routing stage at 1b2890c) cut the
+trunk wire below M6 from 61.66 to 19.86 um, with setup +11.4 ps and hold
++7.2 ps, but gave SIGNOFF FAIL: its drc found 24,334 M7.AUX.3 markers,
+because widening the stacks' M6-M7 pads moved each cut 8 nm off its stack,
+and its Liberty models differ from the committed ones. Commit b8c5b6d
+places those vias again at their origins; run 019, a full run from a clean
+clone of b8c5b6d, was still running when this was written, and nothing in
+this README rests on it. The table below, the views and the layout picture
+are release 1.0's.
 
 The rows of the table below come from the release run (017) unless they
 name another run. RTL figures come from commit 705dac8, which is also the
@@ -100,14 +112,24 @@ the assumed 4 mW per macro, so they are estimates.
 ## Open items and known weaknesses
 
 - Clock trunks: 61.66 um of trunk wire below M6 on 115 trunk nets in runs
-  016 and 017 (161.61 um in run 015, 173.38 um in run 014), after the
-  trunk guides were widened before detailed routing. Pieces are 3.90 um
-  long at most. 183 of the 204 M5 pieces are track changes of M6 trunks
-  next to columns of rail stacks, whose M6 DRCFILL patches and M5-M6 pads
-  are wide enough to ask 0.072 um of M6 spacing. Probes with those shapes
-  cut to 32 nm tall removed a quarter of the track changes (trunks routed
-  alone, 79.53 to 62.45 um), so they are part of the cause only; the
-  change is not in the flow (run 017 record).
+  016 and 017 (161.61 um in run 015, 173.38 um in run 014). 183 of its 204
+  M5 pieces were track changes of M6 trunks beside the columns of rail
+  stacks: track assignment put trunks on tracks that the stacks' M6 pads
+  bar at every other column. The fourth attempt (run 018) left 19.86 um:
+  M3 between clock buffers about 2 um apart (10.09 um), M5 where the
+  router leaves M7 over the west store (3.84 um in one piece), and six
+  short track changes. Routing the trunks first with M1 to M5 obstructed
+  outside their cells would bar these; a scratch trial of it was stopped
+  by the out-of-memory killer and has no result (run 018 record).
+- The trunk lanes (9,958 obstructions on M6 in run 018) take the M6
+  tracks near the rails inside the trunks' guides from every net for the
+  detailed route, and the tree's 27 root nets now have single spacing on
+  M6 (double on M7), because no lane leaves a free track beside a wire with
+  double spacing. The routing stage took 2,564 s against 2,634 s in run 017.
+- The first form of the M6 pad change moved each M6-M7 cut of the stacks
+  8 nm off its stack. The scratch probes judged routing only, and the
+  sign-off drc of run 018 found it (M7.AUX.3); b8c5b6d fixes it, and no
+  finished run has judged the fix.
 - The repair stage routes the whole design again after its repair (about
   42 minutes), because its incremental reroute of the changed nets, in a
   session opened from the routed database, stopped with a segmentation
