@@ -495,6 +495,19 @@ gate. Leaf clusters hold at most 16 sinks within 20 um, which keeps each
 stripe stage, fenced in its corner of the stripe band, within a few
 picoseconds of its own registers.
 
+The M6 tracks near a rail pass the rail's stacks only where the stacks'
+M6 pads leave them room, and the stacks of the two nets stand in
+alternate columns on alternate rails. Since the fourth attempt at the
+trunk rule (run 018, after release 1.0, not yet signed off) the stacks'
+M6 pads are 32 nm tall, as the kit's default vias, so that a track keeps
+clear of a pad at 0.072 um from its centre (spacing and the end-of-line
+window), and the detailed routes mark each track nearer than 0.08 um to a
+row of pads, inside the trunks' M6 guides, with a thin obstruction (trunk
+lanes). The trunks' guides below M6 cover only their own cells and ports.
+A lane is one M6 pitch from a marked track, so the tree's non-default rules
+keep double spacing on M7 only and take M6's own spacing on M6. Release 1.0
+has none of this and 61.66 um of trunk wire below M6; run 018 had 19.86 um.
+
 Power grid
 ~~~~~~~~~~
 
