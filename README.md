@@ -55,8 +55,9 @@ are release 1.0's.
 
 The rows of the table below come from the release run (017) unless they
 name another run. RTL figures come from commit 705dac8, which is also the
-frozen RTL. CI passed 8 of 8 steps on a fresh clone of commit 4a4e2a5 with
-an empty HOME, in 902 s; later commits change documents and records only.
+frozen RTL. CI passed 8 of 8 steps on a fresh clone of commit faa3df8
+(the fourth trunk attempt with the via fix) with an empty HOME, in 930 s;
+later commits change documents only.
 
 ### RTL freeze
 
@@ -161,9 +162,9 @@ the assumed 4 mW per macro, so they are estimates.
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; the sign-off analysis at the workload's power read 1.06% (run
   017). `make place-ir` is not part of `make signoff`.
-- CI passed 8 of 8 steps on a fresh clone of commit 4a4e2a5 with an empty
-  HOME; the steps took 902 s together (flow through placement 451 s, the
-  function checks 307 s).
+- CI passed 8 of 8 steps on a fresh clone of commit faa3df8 with an empty
+  HOME; the steps took 930 s together (flow through placement 530 s, the
+  function checks 277 s).
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
