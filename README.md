@@ -48,10 +48,15 @@ trunk wire below M6 from 61.66 to 19.86 um, with setup +11.4 ps and hold
 +7.2 ps, but gave SIGNOFF FAIL: its drc found 24,334 M7.AUX.3 markers,
 because widening the stacks' M6-M7 pads moved each cut 8 nm off its stack,
 and its Liberty models differ from the committed ones. Commit b8c5b6d
-places those vias again at their origins; run 019, a full run from a clean
-clone of b8c5b6d, was still running when this was written, and nothing in
-this README rests on it. The table below, the views and the layout picture
-are release 1.0's.
+places those vias again at their origins. Run 019
+(`runs/019_trunk_lanes_full.rst`), one `make signoff` from a clean clone of
+b8c5b6d, passed drc and left 22.11 um of trunk wire below M6, setup +6.9 ps
+and hold +8.1 ps, but gave SIGNOFF FAIL again: one pin over the slew limit
+at SS (`place5246/A`, 342.6 against 320 ps, on a 172 um net that the full
+route after the repair stage lengthened) and, as expected after a new
+layout, Liberty models that differ from the committed ones. The head of
+the repository is therefore not signed off; the table below, the views and
+the layout picture are release 1.0's.
 
 The rows of the table below come from the release run (017) unless they
 name another run. RTL figures come from commit 705dac8, which is also the
@@ -129,8 +134,12 @@ the assumed 4 mW per macro, so they are estimates.
   double spacing. The routing stage took 2,564 s against 2,634 s in run 017.
 - The first form of the M6 pad change moved each M6-M7 cut of the stacks
   8 nm off its stack. The scratch probes judged routing only, and the
-  sign-off drc of run 018 found it (M7.AUX.3); b8c5b6d fixes it, and no
-  finished run has judged the fix.
+  sign-off drc of run 018 found it (M7.AUX.3); b8c5b6d fixes it, and run
+  019's drc passed.
+- The repair stage judges the routing stage's extraction and then routes
+  the whole design again, and nothing repairs on the final route's
+  extraction: in run 019 a 172 um net between two placement buffers came
+  out at 342.6 ps of slew at SS against 320 (run 019 record).
 - The repair stage routes the whole design again after its repair (about
   42 minutes), because its incremental reroute of the changed nets, in a
   session opened from the routed database, stopped with a segmentation
