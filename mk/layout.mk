@@ -35,17 +35,16 @@ $(FLOW_DIR)/repair/$(FLOW_TOP).odb: $(FLOW_DIR)/repair/key
 	$(call flow_run,repair,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair.tcl)
 	$(call flow_run,repair_route,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_route.tcl)
 
-# ECO on the routed database: port buffers and slew repair on extracted
-# parasitics, legalized with every other cell locked. Only the changed nets
-# and those with router markers are routed again. The final views still
-# read the routing stage's database.
-$(FLOW_DIR)/eco/key: $(FLOW_DIR)/route/$(FLOW_TOP).odb FORCE
-	$(call flow_key,$< $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
+# ECO on the repair stage's route: repair of what its own extraction shows,
+# only the changed nets routed again (flow/pds_slice/eco.tcl, eco_route.tcl)
+$(FLOW_DIR)/eco/key: $(FLOW_DIR)/repair/$(FLOW_TOP).odb FORCE
+	$(call flow_key,$< $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
 
 $(FLOW_DIR)/eco/$(FLOW_TOP).odb: $(FLOW_DIR)/eco/key
 	$(call flow_run,eco,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco.tcl)
+	$(call flow_run,eco_route,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_route.tcl)
 
-$(FLOW_DIR)/final/key: $(FLOW_DIR)/repair/$(FLOW_TOP).odb FORCE
+$(FLOW_DIR)/final/key: $(FLOW_DIR)/eco/$(FLOW_TOP).odb FORCE
 	$(call flow_key,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
 
 $(FLOW_DIR)/final/$(FLOW_TOP).odb: $(FLOW_DIR)/final/key
