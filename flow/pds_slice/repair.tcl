@@ -1,18 +1,35 @@
 # Repair of pds_slice on its extracted parasitics, first session
-# The routing stage's database is kept as it is, so that a change here
+# The database of the stage before is kept as it is, so that a change here
 # reruns only this stage. This session extracts, repairs and legalizes, and
 # writes the repaired placement with its guides; repair_route.tcl routes it
 # in a session of its own (see there).
+# The repair runs twice (mk/layout.mk): the repair stage on the routing
+# stage's route (REPAIR_FROM route, REPAIR_STAGE repair), and the second
+# repair stage on the repair stage's new route (repair, repair2), because
+# the new route can break a limit that the old one kept (run 019).
 source flow/pds_slice/setup.tcl
 source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
-open_stage_corners route
-puts "repair: [set_pin_dense_padding] pin-dense masters padded"
+set repair_from $::env(REPAIR_FROM)
+set repair_stage $::env(REPAIR_STAGE)
+open_stage_corners $repair_from
+puts "repair: $repair_stage from the $repair_from stage, [set_pin_dense_padding] pin-dense masters padded"
 step_done open
-set out_dir $build_dir/repair
+set out_dir $build_dir/$repair_stage
 file mkdir $out_dir
+
+# Longest wire that the repair leaves to one driver (um)
+# The placement's repair buffers each stripe net between the two stripe
+# stages, about 200 um apart, with a BUFx3 at each end and about 170 um of
+# wire between them. Those wires run through the stripe band beside the
+# other 255, and the detailed route decides their layers: in run 019 the
+# new route after the repair took net5242 from 244 to 343 ps of slew at SS
+# (limit 320) and net4829 from 247 to 319 ps, while every other pin above
+# 160 ps moved by 19% at most. A buffer in the middle of each such wire
+# takes it out of reach of the limit.
+set repair_max_wire_length 120
 
 set ::clock_tree_built 1
 read_sdc constraints/pds_slice.func.sdc
@@ -56,7 +73,7 @@ if {$repair} {
   global_route -start_incremental
   # The new wires are estimated by wire load models (EST-0027), so the
   # repair keeps small margins.
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_max_wire_length
   # The next session routes every net again, which moves setup by a few
   # ps, so the setup margin is wider than at global route.
   repair_timing -setup -setup_margin 8 -repair_tns 100
@@ -103,7 +120,13 @@ if {$repair} {
   # alone, in a session opened from the routed database, stopped with a
   # segmentation fault after a connectivity break on an untouched port net
   # (dose_out_data[13]), and that session held up to 48 GB with the
-  # parasitics loaded.
+  # parasitics loaded. On run 019's routed database, a detailed route of the
+  # six changed nets in a session without timing libraries, every other wire
+  # kept, counted 3.2 million markers in its first iteration, 42 GB, and
+  # found untouched nets broken (dose_out_data[24], 2 pins not visited);
+  # with the other nets' guides set aside it counted 1.9 million markers by
+  # 60% of that iteration. The router does not take up this design's routed
+  # wires again in a new session.
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
   set destroyed 0
   foreach net [$block getNets] {

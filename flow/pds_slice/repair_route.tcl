@@ -8,7 +8,8 @@ source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
-set out_dir $build_dir/repair
+set repair_stage $::env(REPAIR_STAGE)
+set out_dir $build_dir/$repair_stage
 read_db $out_dir/placed.odb
 step_done open
 
@@ -43,4 +44,4 @@ if {![design_is_routed -verbose]} {
   error "repair: nets left unrouted"
 }
 report_design_area
-save_stage repair
+save_stage $repair_stage
