@@ -138,6 +138,13 @@ if {$repair} {
   puts "repair: wires of $destroyed signal nets removed for the new route"
   check_placement -verbose
   step_done repair
+  write_db $out_dir/placed.odb
+} else {
+  # A database written after extract_parasitics reads back with broken
+  # signal wires: run 019's repair stage database, extracted, written and
+  # read again, is 288 MB against 316 MB, and the detailed router's check
+  # finds 34,921 markers in a 20 x 20 um box where the database as routed
+  # has 29 (run 020; the same check straight after extraction, before the
+  # write, found 29). So the routed database passes on as its own file.
+  file copy -force $build_dir/$repair_from/$design.odb $out_dir/placed.odb
 }
-
-write_db $out_dir/placed.odb
