@@ -11,6 +11,14 @@ timing figures from its timing models. A figure that names an older run
 was not re-read from run 017. What each port does is in
 "Eriskay-PDS slice: interface".
 
+These notes describe release 1.0 (tag ``release-1.0``). The head of the
+repository has a newer layout (run 020, not released): the same outline,
+pins, grid and reserved tracks, the same abstract LEF, and timing models
+that differ by a few picoseconds (setup +7.2 ps and hold +7.8 ps at the
+slice's own worst paths against +9.2 and +9.6 ps; "Run 020: a wire cap in
+the repair and a second repair stage"). Take the views from the release
+tag until a release names the newer layout.
+
 Outline and pins
 ----------------
 
@@ -255,9 +263,10 @@ Views
 -----
 
 ``make views`` writes every view from the final database of one run. The
-abstract and the timing models are also committed in ``views/``. They were
-written from the final database of run 016, and the release run rebuilt
-the same files (``make views-check`` passed 4 of 4 in run 017).
+abstract and the timing models are also committed in ``views/``. At the
+release tag they were written from the final database of run 016, and the
+release run rebuilt the same files (``make views-check`` passed 4 of 4 in
+run 017); at the head the timing models are run 020's.
 ``make views-check`` (and sign-off) compares the committed files with the
 ones just built.
 

@@ -116,17 +116,14 @@ if {$repair} {
   global_connect
 
   # Every signal wire goes, and the next session routes the whole design
-  # from the guides. In run 016 the incremental reroute of the changed nets
-  # alone, in a session opened from the routed database, stopped with a
-  # segmentation fault after a connectivity break on an untouched port net
-  # (dose_out_data[13]), and that session held up to 48 GB with the
-  # parasitics loaded. On run 019's routed database, a detailed route of the
-  # six changed nets in a session without timing libraries, every other wire
-  # kept, counted 3.2 million markers in its first iteration, 42 GB, and
-  # found untouched nets broken (dose_out_data[24], 2 pins not visited);
-  # with the other nets' guides set aside it counted 1.9 million markers by
-  # 60% of that iteration. The router does not take up this design's routed
-  # wires again in a new session.
+  # from the guides. In run 016 the incremental reroute of the changed nets,
+  # in the session that had extracted, stopped with a segmentation fault
+  # after a connectivity break on an untouched port net (dose_out_data[13]),
+  # at 48 GB. In run 020 a reroute of six changed nets, from a database
+  # written after extraction, counted 3.2 million markers in its first
+  # iteration: such a database reads back with broken wires (see below).
+  # An incremental route from a database that no extraction has passed
+  # through, with the parasitics read from a SPEF, has not been tried.
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
   set destroyed 0
   foreach net [$block getNets] {

@@ -12,57 +12,57 @@ own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 
 ## Status
 
-**Release 1.0 is commit 4b6f2e8 (tag `release-1.0`). It is not signed off
-as closure asks:**
-SIGNOFF PASS, but the project's own clock-trunk rule is still unmet
-(61.66 um of trunk wire below M6 after three attempts, `signoff/pending`).
-The release run (run 017, `runs/017_release_1_0.rst`) was one `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of 4b6f2e8, in a
-fresh clone with an empty build folder, from synthesis to the sign-off
-command in 169 minutes. It gave:
+**Release 1.0 is commit 4b6f2e8 (tag `release-1.0`): SIGNOFF PASS, but not
+signed off as closure asks**, because the project's own clock-trunk rule is
+unmet (61.66 um of trunk wire below M6). Its release run (run 017,
+`runs/017_release_1_0.rst`) was one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of 4b6f2e8, in a fresh clone with an empty build
+folder, in 169 minutes:
 
 ```
 SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-and every own check passed except the clock-trunk rule, so `make signoff`
-exited with an error. Its figures are those of run 016, the resumed run
-that the README quoted before, and its final DEF and netlist are byte for
-byte run 016's.
+**The head of the repository gave SIGNOFF PASS too, in run 020, but not
+yet from a clean checkout, and the clock-trunk rule is still unmet (22.59
+um).** Since release 1.0 the flow has a fourth attempt at the trunk rule
+(stack pads on M6 32 nm tall, trunk lanes on M6 during detailed routing,
+trunk guides below M6 only over their own cells, single M6 spacing in the
+tree's non-default rules; runs 018 and 019), a cap of 120 um of wire for
+each driver in the repair stage, and a second repair stage on the repair
+stage's own route. Run 019, one clean `make signoff` of b8c5b6d, missed one
+slew limit at SS on a stripe net that the repair stage's new route
+lengthened (342.6 against 320 ps). Run 020 (`runs/020_second_repair.rst`)
+resumed run 019's build at the repair stage with the flow of commit d389493
+and the views of commit 39c4a1d, and reused the stages before, whose inputs
+had not changed:
 
-Closed: routing and drc (0 markers), slack (+9.2 ps at SS), electrical,
-IR drop, rebuilt views, and every other check of the sign-off command;
-padding and reserved tracks of the own rules. Open:
+```
+SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
 
-- the own clock-trunk rule: 61.66 um below M6 in release 1.0, in pieces of
-  3.90 um at most (run 015: 161.61 um).
+Every own check passed except the clock-trunk rule, so `make signoff`
+exited with an error. Later commits change comments and documents only.
+One `make signoff` from a clean checkout of the head is the next run; until
+it has run, the head is not released.
 
-**After release 1.0 (commits a048507 to b8c5b6d), a fourth attempt at the
-clock-trunk rule is in the flow and not yet signed off.** The rail stacks'
-M6 pads are 32 nm tall, the detailed routes mark the M6 tracks that the
-pads bar inside the trunks' guides (trunk lanes), the trunks' guides below
-M6 are kept only over their own cells, and the clock tree's non-default
-rules keep double spacing on M7 only. Run 018 (`runs/018_trunk_lanes.rst`,
-a clean clone of a048507, resumed at the routing stage at 1b2890c) cut the
-trunk wire below M6 from 61.66 to 19.86 um, with setup +11.4 ps and hold
-+7.2 ps, but gave SIGNOFF FAIL: its drc found 24,334 M7.AUX.3 markers,
-because widening the stacks' M6-M7 pads moved each cut 8 nm off its stack,
-and its Liberty models differ from the committed ones. Commit b8c5b6d
-places those vias again at their origins. Run 019
-(`runs/019_trunk_lanes_full.rst`), one `make signoff` from a clean clone of
-b8c5b6d, passed drc and left 22.11 um of trunk wire below M6, setup +6.9 ps
-and hold +8.1 ps, but gave SIGNOFF FAIL again: one pin over the slew limit
-at SS (`place5246/A`, 342.6 against 320 ps, on a 172 um net that the full
-route after the repair stage lengthened) and, as expected after a new
-layout, Liberty models that differ from the committed ones. The head of
-the repository is therefore not signed off; the table below, the views and
-the layout picture are release 1.0's.
+Closed (run 020): routing and drc (0 markers), slack (+7.2 ps at SS),
+hold (+7.8 ps at FF), electrical, IR drop, rebuilt views, and every other
+check of the sign-off command; padding and reserved tracks of the own
+rules. Open:
+
+- the own clock-trunk rule: 22.59 um below M6 in run 020 (19.86 um in run
+  018, the best; 61.66 um in release 1.0), after four attempts
+  (`signoff/pending`);
+- one `make signoff` from a clean checkout of the head.
 
 The rows of the table below come from the release run (017) unless they
-name another run. RTL figures come from commit 705dac8, which is also the
-frozen RTL. CI passed 8 of 8 steps on a fresh clone of commit faa3df8
-(the fourth trunk attempt with the via fix) with an empty HOME, in 930 s;
-later commits change documents only.
+name another run; run 020's figures are in its record and in
+`runs/signoff.csv`, and `views/` holds run 020's abstract and Liberty
+models (release 1.0's are at its tag). RTL figures come from commit
+705dac8, which is also the frozen RTL. CI passed 8 of 8 steps on a fresh
+clone of commit faa3df8 with an empty HOME, in 930 s; CI of the head is in
+the weaknesses below.
 
 ### RTL freeze
 
@@ -124,9 +124,10 @@ the assumed 4 mW per macro, so they are estimates.
   bar at every other column. The fourth attempt (run 018) left 19.86 um:
   M3 between clock buffers about 2 um apart (10.09 um), M5 where the
   router leaves M7 over the west store (3.84 um in one piece), and six
-  short track changes. Routing the trunks first with M1 to M5 obstructed
-  outside their cells would bar these; a scratch trial of it was stopped
-  by the out-of-memory killer and has no result (run 018 record).
+  short track changes; runs 019 and 020 left 22.11 and 22.59 um of the
+  same kinds. Routing the trunks first with M1 to M5 obstructed outside
+  their cells would bar these; a scratch trial of it was stopped by the
+  out-of-memory killer and has no result (run 018 record).
 - The trunk lanes (9,958 obstructions on M6 in run 018) take the M6
   tracks near the rails inside the trunks' guides from every net for the
   detailed route, and the tree's 27 root nets now have single spacing on
@@ -137,18 +138,28 @@ the assumed 4 mW per macro, so they are estimates.
   sign-off drc of run 018 found it (M7.AUX.3); b8c5b6d fixes it, and run
   019's drc passed.
 - The repair stage judges the routing stage's extraction and then routes
-  the whole design again, and nothing repairs on the final route's
-  extraction: in run 019 a 172 um net between two placement buffers came
-  out at 342.6 ps of slew at SS against 320 (run 019 record).
-- The repair stage routes the whole design again after its repair (about
-  42 minutes), because its incremental reroute of the changed nets, in a
-  session opened from the routed database, stopped with a segmentation
-  fault on an untouched port net (run 016). The repair sees the new nets
-  through wire load models only (EST-0027), so it keeps margins (10% slew
-  and capacitance, 8 ps setup).
-- The incremental reroute (`flow/lib/reroute.tcl`) is still used by the
-  ECO stage; a pass that leaves the same markers as the one before is not
-  detected, so its later passes can repeat in vain (run 016, first try).
+  the whole design again, so the new route can break a limit that the old
+  one kept: in run 019 a 172 um stripe wire between two placement buffers
+  went from 244 to 343 ps of slew at SS (limit 320). Since run 020 the
+  repair caps each driver's wire at 120 um (152 buffers in run 020), and a
+  second repair stage repairs on the new route's extraction. When that
+  stage repairs, it routes the whole design again too (about 40 minutes),
+  and nothing judges that third route before sign-off; in run 020 it had
+  nothing to repair. The cap sits in the repair stage, not in the
+  placement's repair, where the long stripe wires are made.
+- Each repair routes the whole design again because no incremental route
+  has worked on a routed database: run 016's reroute in the extracting
+  session stopped with a segmentation fault on an untouched port net, and
+  run 020's ECO trials read a database written after extraction, which
+  reads back with broken wires (34,921 router markers in a 20 um box
+  against 29; run 020 record). An incremental route with the extraction
+  in a session of its own has not been tried. The repair sees the new
+  nets through wire load models only (EST-0027), so it keeps margins (10%
+  slew and capacitance, 8 ps setup).
+- `flow/lib/reroute.tcl` still holds the incremental reroute procedures
+  (`reroute_changed`, `reroute_detailed`, `reroute_marker_nets`), which no
+  stage calls since the ECO stage went in run 020; they go with the next
+  change that reruns the layout stages.
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
@@ -162,10 +173,11 @@ the assumed 4 mW per macro, so they are estimates.
 - Synthesis maps each unit on its own, so a constant that one unit passes
   another stays a tie net into mapped gates; placement adds 1,091 tie cells
   for them (1,078 TIELO and 13 TIEHI in run 017).
-- The ECO stage (`make eco`) stopped in its port-buffer step on run 014's
-  routed database (RSZ-3017), and a scratch reroute of run 014's four
-  shorted nets stopped with DRT-0626 (no guides); no ECO result exists.
-- Hold at FF is +9.6 ps after extraction (run 017).
+- No ECO stage is left: `make eco` stopped in its port-buffer step on run
+  014's routed database (RSZ-3017), and its successor of run 020 on broken
+  wires (above); no ECO result exists.
+- Hold at FF is +9.6 ps after extraction in release 1.0 (run 017) and
+  +7.8 ps in run 020.
 - The placement IR estimate (`make place-ir`) read 4.65% on each rail on
   the release placement, against the 3% limit, because the timer's default
   activity draws 146 mW, about twice the workload. The flow does not stop
@@ -204,7 +216,7 @@ the assumed 4 mW per macro, so they are estimates.
 | `scripts/checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs, run records, layout pictures |
-| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 016's final database; the release run rebuilt the same files) |
+| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 020's final database; run 020's sign-off rebuilt the same files; release 1.0's are at its tag) |
 
 ## Tools
 
@@ -222,7 +234,7 @@ off. The project writes no checks of its own for what that command judges.
 | `make bench` | every run of the top-level bench on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, final database, netlist, SDC and SPEF, GDS |
+| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS |
 | `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
 | `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
 | `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
