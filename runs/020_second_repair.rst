@@ -63,9 +63,35 @@ wires: 34,921 markers in 400 um2 is about 3.8 million over the die, the
 order of what the router counted. Run 016's incremental reroute, which
 stopped with a segmentation fault, ran in the extracting session without a
 write, and the check in such a session found the wires whole, so this does
-not explain that failure. An ECO that extracts in a session of its own,
-which never writes the database, and repairs and routes from the database
-as routed with that SPEF read, has not been tried.
+not explain that failure.
+
+A scratch probe after the sign-off run then tried the other order on this
+run's repair-stage database, which no extraction had passed through. A
+first session read the database as routed and the second repair stage's
+SPEF of it (``read_spef``, no extraction), set a slew limit of 240 ps to
+have something to repair (631 pins over it), ran ``repair_design``,
+legalized the 54 new or resized cells with padding (all others locked),
+placed the fill again, routed the changed nets globally
+(``global_route -start_incremental`` / ``-end_incremental``), removed the
+wires of the 98 changed nets and wrote the database. A second session,
+without timing libraries, ran ``detailed_route`` on it with every net's
+guides kept, 12 threads:
+
+================================  ==========================================
+iteration                         markers after it
+================================  ==========================================
+0 (incremental, whole die)        1,146 (10 min 22 s)
+1 (incremental, whole die)        66 (9 min 54 s)
+2                                 46
+3, 4 (guides tiles)               4, 1
+5 (stubborn tiles)                0
+================================  ==========================================
+
+It took 1,474 s in all (the full route of the repair stage: 2,503 s),
+peaked at 39.1 GB, left every net routed, and the rule check of the same
+20 x 20 um box found 29 markers, as on the database as routed. Every
+other net kept its wire. This probe is not in the flow and was not judged
+by sign-off; its scripts were scratch files.
 
 The flow as run
 ---------------
@@ -147,5 +173,7 @@ Not done in this run
 - One ``make signoff`` from a clean checkout of this flow (about 2 h 45
   min with the second repair stage passing through, plus the sign-off
   command).
-- The incremental ECO with the extraction in a session of its own (see
-  above).
+- The incremental route in the flow: the scratch probe above shows that
+  the repair stages could route only their changed nets, from the
+  database as routed with the parasitics read from a SPEF, so that every
+  other wire stays and the second stage no longer draws a new route.

@@ -122,8 +122,10 @@ if {$repair} {
   # at 48 GB. In run 020 a reroute of six changed nets, from a database
   # written after extraction, counted 3.2 million markers in its first
   # iteration: such a database reads back with broken wires (see below).
-  # An incremental route from a database that no extraction has passed
-  # through, with the parasitics read from a SPEF, has not been tried.
+  # A scratch probe after run 020 routed 98 changed nets incrementally, to
+  # 0 markers in 1,474 s, from a database that no extraction had passed
+  # through, with the parasitics read from a SPEF; the flow does not do
+  # that yet.
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
   set destroyed 0
   foreach net [$block getNets] {

@@ -152,8 +152,11 @@ the assumed 4 mW per macro, so they are estimates.
   session stopped with a segmentation fault on an untouched port net, and
   run 020's ECO trials read a database written after extraction, which
   reads back with broken wires (34,921 router markers in a 20 um box
-  against 29; run 020 record). An incremental route with the extraction
-  in a session of its own has not been tried. The repair sees the new
+  against 29; run 020 record). A scratch probe on run 020's repair-stage
+  database, with the parasitics read from a SPEF and no extraction in the
+  session, routed 98 changed nets incrementally in 1,474 s to 0 markers,
+  every other wire kept (run 020 record); it is not in the flow yet. The
+  repair sees the new
   nets through wire load models only (EST-0027), so it keeps margins (10%
   slew and capacitance, 8 ps setup).
 - `flow/lib/reroute.tcl` still holds the incremental reroute procedures
