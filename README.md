@@ -61,8 +61,8 @@ name another run; run 020's figures are in its record and in
 `runs/signoff.csv`, and `views/` holds run 020's abstract and Liberty
 models (release 1.0's are at its tag). RTL figures come from commit
 705dac8, which is also the frozen RTL. CI passed 8 of 8 steps on a fresh
-clone of commit faa3df8 with an empty HOME, in 930 s; CI of the head is in
-the weaknesses below.
+clone of commit a019fcc (the run 020 flow and record) with an empty HOME,
+in 922 s; the later commits change documents and comments only.
 
 ### RTL freeze
 
@@ -186,9 +186,10 @@ the assumed 4 mW per macro, so they are estimates.
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; the sign-off analysis at the workload's power read 1.06% (run
   017). `make place-ir` is not part of `make signoff`.
-- CI passed 8 of 8 steps on a fresh clone of commit faa3df8 with an empty
-  HOME; the steps took 930 s together (flow through placement 530 s, the
-  function checks 277 s).
+- CI passed 8 of 8 steps on a fresh clone of commit a019fcc with an empty
+  HOME; the steps took 922 s together (flow through placement 481 s, the
+  function checks 314 s). CI runs the flow through placement only, so it
+  does not exercise the repair stages.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
