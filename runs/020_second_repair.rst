@@ -4,8 +4,9 @@ Run 020: a wire cap in the repair and a second repair stage
 Run 019 missed one slew limit at SS after its repair stage routed the
 whole design again. This run resumed run 019's build (a clean clone of
 b8c5b6d, ``/var/cache/run019_build``) at the repair stage with the flow
-of commit d389493 (views of 39c4a1d), and reused its synthesis, floorplan, grid, placement,
-clock tree, global route and routing stage, whose inputs did not change.
+of commit d389493 and the views of commit 39c4a1d, and reused its
+synthesis, floorplan, grid, placement, clock tree, global route and
+routing stage, whose inputs did not change.
 It is not one ``make signoff`` from a clean checkout: that run is still
 to come (README, Status).
 
@@ -27,7 +28,7 @@ pin                                       routing stage  repair route  ratio
 ========================================  =============  ============  =====
 ``place5246/A`` (``net5242``)             244.2 ps       342.6 ps      1.40
 ``place4833/A`` (``net4829``, stripe)     247.3 ps       319.3 ps      1.29
-next (``sort_bin_wdata[102]`` ... ``/B1``)  172.4 ps       204.8 ps      1.19
+third highest ratio (an AO32x1 input)     172.4 ps       204.8 ps      1.19
 median of 27,029 pins                     --             --            1.00
 ========================================  =============  ============  =====
 
@@ -46,14 +47,16 @@ removed) extracted the repair route, found the miss (342.62 ps, as sign-off
 read it), inserted 3 buffers in 5 nets, legalized them and removed the
 wires of the 6 changed nets; a second session without timing libraries
 routed them. With the other nets' guides set aside, the detailed router
-counted 1.9 million markers by 60% of its first iteration (42 GB); with
-every guide kept, 3.2 million at the end of its first iteration, and it
-found nets that no edit touched broken (``dose_out_data[24]``, "2 pin not
-visited"). Both were stopped.
+counted 1.9 million markers by 60% of its first iteration (42 GB), and
+was stopped; with every guide kept, 1.2 million by half of that
+iteration, and was stopped. A scratch run of the second form to the end
+of one iteration counted 3.2 million and then found nets that no edit
+touched broken (``dose_out_data[24]``, "2 pin not visited").
 
 The cause came out later in this run: a database written after
-``extract_parasitics`` reads back with broken signal wires. Run 019's
-repair-stage database, extracted, written and read again in a new session,
+``extract_parasitics`` reads back with broken signal wires. This run's
+repair-stage database (first try), extracted, written and read again in a
+new session,
 is 288 MB against 316 MB, and the detailed router's rule check
 (``drt::check_drc``) finds 34,921 markers in the box (70, 0) to (90, 20) um
 where the database as routed has 29; the same check in the extracting
@@ -140,23 +143,23 @@ Every other own check passed (floorplan, SLVT share, padding and reserved
 tracks after placement and routing, four-state simulation, scan shift
 through the 10 chains of the final netlist).
 
-=================================  =======================  =====================  =====================
-figure                             run 017 (release 1.0)    run 019                run 020
-=================================  =======================  =====================  =====================
-setup func SS / TT / FF (ps)       +9.2 / +148.5 / +221.6   +6.9 / +147.0 / +218.7  +7.2 / +147.3 / +219.5
-setup shift SS                     +412.7 ps                +412.7 ps              +412.6 ps
-hold SS / TT / FF (ps)             +25.5 / +17.2 / +9.6     +27.0 / +17.2 / +8.1   +26.2 / +16.7 / +7.8
-clock skew, port-register skew     77.7, 9.0 ps             78.3, 9.6 ps           77.0, 9.4 ps
-clock-pin slew at TT               33.1 ps                  33.4 ps                33.2 ps
-slew at SS                         passed                   1 pin at 342.6 ps      passed
-static IR drop                     1.06% (7.45 mV)          1.07% (7.46 mV)        1.06% (7.43 mV)
-power in the workload              69.64 mW                 --                     69.65 mW
-drc, judged rules                  0                        0                      0
-markers in stock-class rules       58,883                   55,490                 55,545
-cells placed (sign-off)            99,466                   99,470                 99,611
-cell area                          13,459.4 um2             13,460.2 um2           13,470.5 um2
-clock trunk wire below M6          61.66 um                 22.11 um               22.59 um
-=================================  =======================  =====================  =====================
+=================================  =======================  ========================  ========================
+figure                             run 017 (release 1.0)    run 019                   run 020
+=================================  =======================  ========================  ========================
+setup func SS / TT / FF (ps)       +9.2 / +148.5 / +221.6   +6.9 / +147.0 / +218.7    +7.2 / +147.3 / +219.5
+setup shift SS                     +412.7 ps                +412.7 ps                 +412.6 ps
+hold SS / TT / FF (ps)             +25.5 / +17.2 / +9.6     +27.0 / +17.2 / +8.1      +26.2 / +16.7 / +7.8
+clock skew, port-register skew     77.7, 9.0 ps             78.3, 9.6 ps              77.0, 9.4 ps
+clock-pin slew at TT               33.1 ps                  33.4 ps                   33.2 ps
+slew at SS                         passed                   1 pin at 342.6 ps         passed
+static IR drop                     1.06% (7.45 mV)          1.07% (7.46 mV)           1.06% (7.43 mV)
+power in the workload              69.64 mW                 --                        69.65 mW
+drc, judged rules                  0                        0                         0
+markers in stock-class rules       58,883                   55,490                    55,545
+cells placed (sign-off)            99,466                   99,470                    99,611
+cell area                          13,459.4 um2             13,460.2 um2              13,470.5 um2
+clock trunk wire below M6          61.66 um                 22.11 um                  22.59 um
+=================================  =======================  ========================  ========================
 
 The 141 more cells than run 019 are the buffers of the wire cap. The
 second repair stage found nothing to repair on the repair route's

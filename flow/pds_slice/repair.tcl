@@ -140,7 +140,7 @@ if {$repair} {
   write_db $out_dir/placed.odb
 } else {
   # A database written after extract_parasitics reads back with broken
-  # signal wires: run 019's repair stage database, extracted, written and
+  # signal wires: run 020's repair stage database, extracted, written and
   # read again, is 288 MB against 316 MB, and the detailed router's check
   # finds 34,921 markers in a 20 x 20 um box where the database as routed
   # has 29 (run 020; the same check straight after extraction, before the
