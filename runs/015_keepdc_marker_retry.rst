@@ -120,21 +120,21 @@ beforehand), grid, ir (1.06%, 7.44 mV, at 69.6 mW), lvs, and every other
 check that passed in run 014. rebuilt fails because ``views/`` still holds
 run 013's views.
 
-================================  ============  ============
-figure                            run 014       run 015
-================================  ============  ============
-cells after synthesis             93,871        93,327
-placed cells                      100,003       99,457
-placement WNS, ideal clocks       -3.8 ps       -55.1 ps
-clock tree stage WNS / hold       +11.8 / +14.8 +4.6 / +15.8
-global route WNS / hold           +4.8 / +18.0  +3.1 / +17.8
-setup func SS / TT / FF           +5.1 / +171.5 / +233.9 ps  -1.9 / +159.4 / +231.7 ps
-setup shift SS                    +415.6 ps     +412.7 ps
-hold SS / TT / FF                 +31.5 / +21.4 / +9.4 ps    +28.8 / +19.0 / +9.2 ps
-static IR drop                    not run       1.06%
-power                             69.5 mW       69.6 mW
-clock trunk wire below M6         173.38 um     161.61 um
-================================  ============  ============
+================================  ============================  ============================
+figure                            run 014                       run 015
+================================  ============================  ============================
+cells after synthesis             93,871                        93,327
+placed cells                      100,003                       99,457
+placement WNS, ideal clocks       -3.8 ps                       -55.1 ps
+clock tree stage WNS / hold       +11.8 / +14.8                 +4.6 / +15.8
+global route WNS / hold           +4.8 / +18.0                  +3.1 / +17.8
+setup func SS / TT / FF           +5.1 / +171.5 / +233.9 ps     -1.9 / +159.4 / +231.7 ps
+setup shift SS                    +415.6 ps                     +412.7 ps
+hold SS / TT / FF                 +31.5 / +21.4 / +9.4 ps       +28.8 / +19.0 / +9.2 ps
+static IR drop                    not run                       1.06%
+power                             69.5 mW                       69.6 mW
+clock trunk wire below M6         173.38 um                     161.61 um
+================================  ============================  ============================
 
 The signed-off figures above are of the layout before the repair, not of
 a finished routing stage. No ECO was run.

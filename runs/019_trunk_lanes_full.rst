@@ -12,23 +12,23 @@ markers), final 152 s; about 2 h 40 min to the sign-off command.
 
     SIGNOFF FAIL pds_slice (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
 
-=================================  =======================  =====================  =====================
-figure                             run 017 (release)        run 018                run 019
-=================================  =======================  =====================  =====================
-clock trunk wire below M6          61.66 um                 19.86 um               22.11 um (M3 6.68,
-                                                                                   M4 1.39, M5 14.04)
-  at the routing stage             --                       21.98 um               22.79 um
-setup func SS / TT / FF (ps)       +9.2 / +148.5 / +221.6   +11.4 / +158.3 / +232.1  +6.9 / +147.0 / +218.7
-setup shift SS                     +412.7 ps                +412.7 ps              +412.7 ps
-hold SS / TT / FF (ps)             +25.5 / +17.2 / +9.6     +24.5 / +15.9 / +7.2   +27.0 / +17.2 / +8.1
-clock skew, port-register skew     77.7, 9.0 ps             81.4, 9.1 ps           78.3, 9.6 ps
-clock-pin slew                     33.1 ps                  32.7 ps                33.4 ps
-static IR drop                     1.06% (7.45 mV)          1.07% (7.46 mV)        1.07% (7.46 mV)
-drc, judged rules                  0                        24,334 (M7.AUX.3)      0
-markers in stock-class rules       58,883                   55,450                 55,490
-slew at SS                         passed                   passed                 1 pin at 342.6 ps
-padding, reserved tracks           0, 0                     0, 0                   0, 0 (166,759 M7 shapes)
-=================================  =======================  =====================  =====================
+=================================  =======================  ========================  =========================
+figure                             run 017 (release)        run 018                   run 019
+=================================  =======================  ========================  =========================
+clock trunk wire below M6          61.66 um                 19.86 um                  22.11 um (M3 6.68,
+                                                                                      M4 1.39, M5 14.04)
+  at the routing stage             --                       21.98 um                  22.79 um
+setup func SS / TT / FF (ps)       +9.2 / +148.5 / +221.6   +11.4 / +158.3 / +232.1   +6.9 / +147.0 / +218.7
+setup shift SS                     +412.7 ps                +412.7 ps                 +412.7 ps
+hold SS / TT / FF (ps)             +25.5 / +17.2 / +9.6     +24.5 / +15.9 / +7.2      +27.0 / +17.2 / +8.1
+clock skew, port-register skew     77.7, 9.0 ps             81.4, 9.1 ps              78.3, 9.6 ps
+clock-pin slew                     33.1 ps                  32.7 ps                   33.4 ps
+static IR drop                     1.06% (7.45 mV)          1.07% (7.46 mV)           1.07% (7.46 mV)
+drc, judged rules                  0                        24,334 (M7.AUX.3)         0
+markers in stock-class rules       58,883                   55,450                    55,490
+slew at SS                         passed                   passed                    1 pin at 342.6 ps
+padding, reserved tracks           0, 0                     0, 0                      0, 0 (166,759 M7 shapes)
+=================================  =======================  ========================  =========================
 
 The stack-via fix holds: drc passed, and the GDS at the VDD pair of
 columns where run 018 had its first markers (x 83.09 and 83.34 um, y
