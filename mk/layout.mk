@@ -1,7 +1,7 @@
 # Physical flow from the clock tree to the final views
 
 FLOW_LAYOUT_SETUP := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/setup_layout.tcl \
-	$(FLOW_LIB) flow/lib/corners.tcl flow/lib/reroute.tcl flow/lib/trunks.tcl \
+	$(FLOW_LIB) flow/lib/corners.tcl flow/lib/guides.tcl flow/lib/reroute.tcl flow/lib/trunks.tcl \
 	scripts/checks/padding.tcl
 
 $(FLOW_DIR)/cts/key: $(FLOW_DIR)/place/$(FLOW_TOP).odb FORCE

@@ -159,6 +159,10 @@ the assumed 4 mW per macro, so they are estimates.
   repair sees the new
   nets through wire load models only (EST-0027), so it keeps margins (10%
   slew and capacitance, 8 ps setup).
+- `flow/lib/reroute.tcl` still holds the incremental reroute procedures
+  (`reroute_changed`, `reroute_detailed`, `reroute_marker_nets`), which no
+  stage calls since the ECO stage went in run 020; they go with the next
+  change that reruns the layout stages.
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
