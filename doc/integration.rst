@@ -5,19 +5,18 @@ The chip carries eight ``pds_slice`` blocks that abut west to east in one
 row. Each slice is a flat hard block of 310.784 x 141.265 um with ten SRAM
 macros inside, two clocks and a 256-bit stripe bus that runs straight
 through it, so a slice's east edge meets the next slice's west edge without
-any routing between them. The figures below come from run 017, the
-release run: the layout figures from its global-routed database and the
-timing figures from its timing models. A figure that names an older run
-was not re-read from run 017. What each port does is in
-"Eriskay-PDS slice: interface".
+any routing between them. What each port does is in "Eriskay-PDS slice:
+interface".
 
-These notes describe release 1.0 (tag ``release-1.0``). The head of the
-repository has a newer layout (run 020, not released): the same outline,
-pins, grid and reserved tracks, the same abstract LEF, and timing models
-that differ by a few picoseconds (setup +7.2 ps and hold +7.8 ps at the
-slice's own worst paths against +9.2 and +9.6 ps; "Run 020: a wire cap in
-the repair and a second repair stage"). Take the views from the release
-tag until a release names the newer layout.
+These notes describe release 1.1 (tag ``release-1.1``, commit 39c4a1d).
+Its release run, run 023, rebuilt run 020's layout byte for byte, so the
+timing figures below are read from the timing models that both built
+(``views/``), and the sign-off figures are run 023's. A layout figure that
+names run 017 (release 1.0) was read on that run's database and holds for
+release 1.1 where the text says so; a figure that names an older run was
+not read again. Release 1.1 has the outline, pins, grid, reserved tracks
+and abstract LEF of release 1.0; its trunks and repair differ ("Run 023:
+release 1.1, one make signoff from a clean checkout of 39c4a1d").
 
 Outline and pins
 ----------------
@@ -100,14 +99,14 @@ clock-to-output time of any output at a 10 fF load, counted from the pin.
 ======  ======================  ======================  ===================================
 corner  ``core_clk`` insertion  ``stripe_clk`` insert.  latest output
 ======  ======================  ======================  ===================================
-SS      231.8 to 360.0 ps       166.7 to 196.5 ps       558.8 ps (``dose_out_data[28]``)
-TT      179.7 to 287.3 ps       133.7 to 159.3 ps       410.9 ps (``dose_out_data[28]``)
-FF      150.7 to 245.0 ps       114.6 to 137.9 ps       325.4 ps (``dose_out_valid``)
+SS      234.5 to 361.3 ps       161.9 to 190.7 ps       560.8 ps (``dose_out_data[28]``)
+TT      181.7 to 288.2 ps       128.8 to 153.2 ps       412.1 ps (``dose_out_data[28]``)
+FF      152.3 to 245.5 ps       109.7 to 131.8 ps       326.5 ps (``dose_out_valid``)
 ======  ======================  ======================  ===================================
 
-The figures are read from the run 017 models (the clock tree path arcs and
-the clock-to-output tables at 10 fF). The input hold times in the models
-are large (up to 174.7 ps for ``shot_in_data[124]`` at SS), because the
+The figures are read from the release 1.1 models (the clock tree path arcs
+and the clock-to-output tables at 10 fF). The input hold times in the
+models are large (up to 175.8 ps for ``shot_in_data[124]`` at SS), because the
 clock reaches the port registers that much after the pin. Once the chip's
 tree is balanced to the insertion delay, they are ordinary
 register-to-register hold checks.
@@ -143,8 +142,10 @@ The slice has eight core chains on ``core_clk`` and two stripe chains on
 ``scan_en``. The reset synchronizer's two flops are off the chains, which
 hold all 12,067 scan flops (SDFH) of the slice. The chains below were
 traced on the global-routed database of run 017, from each output port back
-through the SI pins of the scan flops to the input port. ``make scan-sim``
-shifted all ten chains on the final netlist of run 017.
+through the SI pins of the scan flops to the input port. In release 1.1 the
+ports stand where they stood, the floorplan check of run 023 counted the
+same chain lengths, and ``make scan-sim`` shifted all ten chains on run
+023's final netlist with the same lengths and inversions.
 
 ==========  ============================  ============================  ============  =======  ============
 chain       in (edge, x um)               out (edge, x um)              clock         flops    output
@@ -179,7 +180,11 @@ Power grid
 ----------
 
 This section describes the grid as it stands in the global-routed
-database of run 017, whose final layout has the same M8 straps. The cells'
+database of run 017, whose final layout has the same M8 straps. Release
+1.1's global-routed database has the same M8 and M9 shapes: a count of
+the supply nets' M8 pieces, strap heights and full-width pieces and of
+their M9 boxes by width gave the same figures on run 017's and on run
+019's, whose global-routed database is byte for byte run 023's. The cells'
 rails run on M1 and M2 along every row. Above them the grid has two
 layers.
 
@@ -216,13 +221,14 @@ on, the wide M9 straps as well.
 The static IR analysis feeds each net where the chip's grid would: bumps on
 a 50 um grid, VDD and VSS offset by half a pitch in x, each over a 16 um
 pad, with every M9 strap of the net under a pad fed at the bump's height
-(168 feed points per supply in run 017). Each SRAM is assumed to draw
+(168 feed points per supply in runs 017 and 023). Each SRAM is assumed to draw
 4 mW, which is an estimate. The specification's limit is 3% per rail
 (21 mV at 0.7 V).
 
-The sign-off analysis of run 017, at the workload's power on the routed
-design (69.64 mW, of which 39.19 mW in the macros), reads 1.05% (7.32 mV)
-on VDD and 1.06% (7.45 mV) on VSS.
+The sign-off analysis of run 023, at the workload's power on the routed
+design (69.65 mW, of which 39.19 mW in the macros), reads 1.05% (7.32 mV)
+on VDD and 1.06% (7.43 mV) on VSS (run 017: 1.05% and 1.06%, 7.45 mV on
+VSS).
 
 That drop is only the slice's share, from the feed points down to the
 cells. The chip's own drop from the bumps down to the feed points comes on
@@ -246,7 +252,7 @@ Routing over the slice
 
 M7 tracks run at x = 0.016 + 0.064 k um from the slice's west edge. Every
 fourth track (k divisible by 4, x = 0.016 + 0.256 m um, 1,214 tracks in
-run 017) is kept free of every shape of the slice, supply included, for
+runs 017 and 023) is kept free of every shape of the slice, supply included, for
 the chip's routes. The die width is 1,214 x 0.256 um, so those tracks
 continue on one grid across all eight slices.
 
@@ -264,9 +270,9 @@ Views
 
 ``make views`` writes every view from the final database of one run. The
 abstract and the timing models are also committed in ``views/``. At the
-release tag they were written from the final database of run 016, and the
-release run rebuilt the same files (``make views-check`` passed 4 of 4 in
-run 017); at the head the timing models are run 020's.
+release 1.1 tag they were written from the final database of run 020, and
+the release run rebuilt the same files (``make views-check`` and
+sign-off's ``rebuilt`` passed 4 of 4 in run 023); at the release 1.0 tag they are run 016's.
 ``make views-check`` (and sign-off) compares the committed files with the
 ones just built.
 
@@ -293,20 +299,21 @@ and a clock-to-output table for each output, each against its own clock,
 and the insertion delay of both clocks. ``scan_en`` and the 59 unread bits
 of ``shot_in_data`` have no arcs, and shift mode has no model.
 write_timing_model sets the SDC's derates aside, so the models carry none
-and the chip must apply its own. Hold inside the slice is +9.6 ps at FF
-after extraction (run 017), so where the chip's hold margins are thin, flat
+and the chip must apply its own. Hold inside the slice is +7.8 ps at FF
+after extraction (run 023), so where the chip's hold margins are thin, flat
 timing with the netlist and SPEF is the reference.
 
 Not signed off
 --------------
 
-Release 1.0 is commit 4b6f2e8. It was built by one ``make signoff`` from a
-clean checkout (run 017), which gave SIGNOFF PASS with 29 checks passed.
+Release 1.1 is commit 39c4a1d. It was built by one ``make signoff`` from a
+clean checkout (run 023), which gave SIGNOFF PASS with 29 checks passed.
 The slice is still not signed off as the project's closure asks, because
-its own rule on clock trunk wire below M6 fails with 61.66 um on 115 trunk
-nets, in pieces of 3.90 um at most. The other two rules hold: no pin-dense
-cell without padding (0 of 22,293) and no shape on a reserved M7 track
-(0 of 167,382).
+its own rule on clock trunk wire below M6 fails with 22.59 um on 115 trunk
+nets (M3 8.39, M4 1.68, M5 12.52 um), in pieces of 3.84 um at most
+(release 1.0: 61.66 um). The other two rules hold: no pin-dense cell
+without padding (0 of 22,293) and no shape on a reserved M7 track (0 of
+166,816).
 
 ``make rule-report`` writes all three rules of the final layout in one
 report.

@@ -498,7 +498,7 @@ picoseconds of its own registers.
 The M6 tracks near a rail pass the rail's stacks only where the stacks'
 M6 pads leave them room, and the stacks of the two nets stand in
 alternate columns on alternate rails. Since the fourth attempt at the
-trunk rule (run 018, after release 1.0, not yet signed off) the stacks'
+trunk rule (run 018, after release 1.0; in release 1.1) the stacks'
 M6 pads are 32 nm tall, as the kit's default vias, so that a track keeps
 clear of a pad at 0.072 um from its centre (spacing and the end-of-line
 window), and the detailed routes mark each track nearer than 0.08 um to a
@@ -506,7 +506,8 @@ row of pads, inside the trunks' M6 guides, with a thin obstruction (trunk
 lanes). The trunks' guides below M6 cover only their own cells and ports.
 A lane is one M6 pitch from a marked track, so the tree's non-default rules
 keep double spacing on M7 only and take M6's own spacing on M6. Release 1.0
-has none of this and 61.66 um of trunk wire below M6; run 018 had 19.86 um.
+has none of this and 61.66 um of trunk wire below M6; run 018 had 19.86 um
+and release 1.1 has 22.59 um.
 
 Power grid
 ~~~~~~~~~~
@@ -585,36 +586,44 @@ at the slow corner is within 5% of the period.
 As built
 --------
 
-Release 1.0 (run 017) comes out as follows against the sizes and margins
-above. The figures are read from that run's sign-off report, its timing
-models and its layout.
+Releases 1.0 (run 017) and 1.1 (run 023, which rebuilt run 020's layout
+byte for byte) come out as follows against the sizes and margins above.
+The figures are read from each run's sign-off report, its timing models
+and its layout; a dash marks a figure that was not read for that release.
 
-=====================================  ===============================================
-item                                   release 1.0
-=====================================  ===============================================
-die                                    310.784 x 141.265 um (1,214 x 0.256 um wide,
-                                       aspect 2.2), 43,902.9 um2 against 44,410.8 um2
-core                                   308.61 x 137.97 um, 42,578.9 um2
-macros                                 7,724.6 um2 in ten macros
-cells                                  93,327 after synthesis, 99,466 placed,
-                                       13,459.4 um2 (sign-off's cell area)
-starting utilization                   49.88% with padding (target 50%)
-M8 straps                              256 VDD and 256 VSS, 0.192 um, 4,462 pieces
-static drop at the workload's power    1.05% on VDD, 1.06% (7.45 mV) on VSS at
-                                       69.64 mW, of the 3% budget
-clock insertion at SS                  ``core_clk`` 231.8 to 360.0 ps, ``stripe_clk``
-                                       166.7 to 196.5 ps (timing models)
-clock skew                             77.7 ps (the sign-off report's skew figure)
-port-register skew at SS               9.0 ps on ``core_clk`` (limit 47.2 ps), 7.1 ps
-                                       on ``stripe_clk`` (limit 62.5 ps)
-clock slew at TT                       33.1 ps at worst (limit 60 ps)
-setup slack at SS                      +9.2 ps, from ``dose_out_ready`` (380 ps
-                                       budget) into the egress skid registers
-worst output at SS                     +286.2 ps on ``dose_out_valid``, +289.7 ps on
-                                       ``shot_in_ready``, +410.3 ps on
-                                       ``stripe_out_data``
-hold slack at FF                       +9.6 ps
-=====================================  ===============================================
+=====================================  ====================================  ====================================
+item                                   release 1.0                           release 1.1
+=====================================  ====================================  ====================================
+die                                    310.784 x 141.265 um (1,214 x         the same
+                                       0.256 um wide, aspect 2.2),
+                                       43,902.9 um2 against 44,410.8 um2
+core                                   308.61 x 137.97 um, 42,578.9 um2      the same
+macros                                 7,724.6 um2 in ten macros             the same
+cells                                  93,327 after synthesis, 99,466        93,327 after synthesis, 99,611
+                                       placed, 13,459.4 um2 (sign-off's      placed, 13,470.5 um2
+                                       cell area)
+starting utilization                   49.88% with padding (target 50%)      49.88%
+M8 straps                              256 VDD and 256 VSS, 0.192 um,        the same shapes
+                                       4,462 pieces
+static drop at the workload's power    1.05% on VDD, 1.06% (7.45 mV) on      1.05% (7.32 mV) on VDD, 1.06%
+                                       VSS at 69.64 mW, of the 3% budget     (7.43 mV) on VSS at 69.65 mW
+clock insertion at SS                  ``core_clk`` 231.8 to 360.0 ps,       ``core_clk`` 234.5 to 361.3 ps,
+                                       ``stripe_clk`` 166.7 to 196.5 ps      ``stripe_clk`` 161.9 to 190.7 ps
+                                       (timing models)                       (timing models)
+clock skew                             77.7 ps (the sign-off report's        77.0 ps
+                                       skew figure)
+port-register skew at SS               9.0 ps on ``core_clk`` (limit         9.4 ps on ``core_clk``, 7.0 ps on
+                                       47.2 ps), 7.1 ps on ``stripe_clk``    ``stripe_clk``
+                                       (limit 62.5 ps)
+clock slew at TT                       33.1 ps at worst (limit 60 ps)        33.2 ps
+setup slack at SS                      +9.2 ps, from ``dose_out_ready``      +7.2 ps, on the same path
+                                       (380 ps budget) into the egress
+                                       skid registers
+worst output at SS                     +286.2 ps on ``dose_out_valid``,      +287.0 ps on ``dose_out_valid``;
+                                       +289.7 ps on ``shot_in_ready``,       the others --
+                                       +410.3 ps on ``stripe_out_data``
+hold slack at FF                       +9.6 ps                               +7.8 ps
+=====================================  ====================================  ====================================
 
 The slice's tightest margin is therefore the ``dose_out_ready`` input. Its
 380 ps budget leaves the slice 535 ps of the 943 ps cycle after the 28 ps

@@ -8,61 +8,59 @@ out on a second 128-bit stream. A 256-bit stripe bus passes through it on its
 own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 (`core_clk`, 943 ps) and 800 MHz (`stripe_clk`).
 
-![routed layout of release 1.0: drawn from run 016's final database, whose DEF is byte for byte the release run's](runs/layout.png)
+![routed layout of release 1.1: drawn from run 023's final database, whose DEF is byte for byte run 020's](runs/layout.png)
 
 ## Status
 
-**Release 1.0 is commit 4b6f2e8 (tag `release-1.0`): SIGNOFF PASS, but not
-signed off as closure asks**, because the project's own clock-trunk rule is
-unmet (61.66 um of trunk wire below M6). Its release run (run 017,
-`runs/017_release_1_0.rst`) was one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of 4b6f2e8, in a fresh clone with an empty build
-folder, in 169 minutes:
-
-```
-SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
-```
-
-**The head of the repository gave SIGNOFF PASS too, in run 020, but not
-yet from a clean checkout, and the clock-trunk rule is still unmet (22.59
-um).** Since release 1.0 the flow has a fourth attempt at the trunk rule
-(stack pads on M6 32 nm tall, trunk lanes on M6 during detailed routing,
-trunk guides below M6 only over their own cells, single M6 spacing in the
-tree's non-default rules; runs 018 and 019), a cap of 120 um of wire for
-each driver in the repair stage, and a second repair stage on the repair
-stage's own route. Run 019, one clean `make signoff` of b8c5b6d, missed one
-slew limit at SS on a stripe net that the repair stage's new route
-lengthened (342.6 against 320 ps). Run 020 (`runs/020_second_repair.rst`)
-resumed run 019's build at the repair stage with the flow of commit d389493
-and the views of commit 39c4a1d, and reused the stages before, whose inputs
-had not changed:
+**Release 1.1 is commit 39c4a1d (tag `release-1.1`): SIGNOFF PASS from one
+clean `make signoff`, but not signed off as closure asks**, because the
+project's own clock-trunk rule is unmet (22.59 um of trunk wire below M6).
+Its release run (run 023, `runs/023_release_1_1.rst`) was one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 39c4a1d, in
+a fresh clone with an empty build folder, in 158 minutes:
 
 ```
 SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
 Every own check passed except the clock-trunk rule, so `make signoff`
-exited with an error. Later commits change comments and documents only.
-One `make signoff` from a clean checkout of the head is the next run; until
-it has run, the head is not released.
+exited with an error. The run rebuilt run 020's layout byte for byte (final
+DEF and netlist), and its sign-off figures are run 020's; the committed
+views matched the ones that it built. Release 1.0 (commit 4b6f2e8, tag
+`release-1.0`, run 017) had 61.66 um of trunk wire below M6; release 1.1
+adds the fourth trunk attempt (stack pads on M6 32 nm tall, trunk lanes on
+M6 during detailed routing, trunk guides below M6 only over their own
+cells, single M6 spacing in the tree's non-default rules; runs 018 and 019),
+a cap of 120 um of wire for each driver in the repair stage, and a second
+repair stage on the repair stage's own route (run 020).
 
-Closed (run 020): routing and drc (0 markers), slack (+7.2 ps at SS),
-hold (+7.8 ps at FF), electrical, IR drop, rebuilt views, and every other
-check of the sign-off command; padding and reserved tracks of the own
-rules. Open:
+The head is not released. After 39c4a1d it changes documents and the
+comments of the repair script; the flow library is byte for byte the
+release's again (72cee9c). A clean run of the head has not been made. Run
+022, a clean run of a commit that had only removed unused procedures from
+the flow library, built a clock-tree database that differed from run 019's
+in one mirrored instance, while run 023 rebuilt it byte for byte, so a
+change to a sourced script's text may move the layout; the stages before
+the repair read the same scripts at the head as in the release.
 
-- the own clock-trunk rule: 22.59 um below M6 in run 020 (19.86 um in run
+Closed (run 023): every check of the sign-off command, with routing and
+drc at 0 markers, setup +7.2 ps at SS and hold +7.8 ps at FF; padding and
+reserved tracks of the own rules; the four-state simulation and the scan
+shift through all ten chains. Open:
+
+- the own clock-trunk rule: 22.59 um below M6 in run 023 (19.86 um in run
   018, the best; 61.66 um in release 1.0), after four attempts
   (`signoff/pending`);
-- one `make signoff` from a clean checkout of the head.
+- an incremental route in the repair stages: the first try stopped on a
+  pin of an untouched net (run 021), so each repair still routes the whole
+  design again.
 
-The rows of the table below come from the release run (017) unless they
-name another run; run 020's figures are in its record and in
-`runs/signoff.csv`, and `views/` holds run 020's abstract and Liberty
-models (release 1.0's are at its tag). RTL figures come from commit
-705dac8, which is also the frozen RTL. CI passed 8 of 8 steps on a fresh
-clone of commit a019fcc (the run 020 flow and record) with an empty HOME,
-in 922 s; the later commits change documents and comments only.
+The rows of the table below come from the release run (023) unless they
+name another run, and `views/` holds its abstract and Liberty models
+(release 1.0's are at its tag). RTL figures come from commit 705dac8,
+which is also the frozen RTL. CI passed 8 of 8 steps with an empty HOME
+on fresh clones of a019fcc (922 s) and of 6e665af (903 s); the head's
+scripts and tests are a019fcc's but for comments.
 
 ### RTL freeze
 
@@ -81,37 +79,37 @@ units apart leaves a tie cell for each constant between units
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 017 | met |
-| cell count | about 100,000 (ceiling 1.5 times) | 93,327 after synthesis, 99,466 placed | 017 | met |
+| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 023 | met |
+| cell count | about 100,000 (ceiling 1.5 times) | 93,327 after synthesis, 99,611 placed | 023 | met |
 | SRAM macros | 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | 001 | met |
-| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 017 | met |
-| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 017 | met |
+| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 023 | met |
+| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 023 | met |
 | dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 014 | met |
 | stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 014 | met |
-| mutants | as locked | 90% overall, 95% in control logic | 017 | met |
-| line and branch coverage | 90% | 100% and 100% | 017 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +9.2 / +148.5 / +221.6 ps | 017 | met |
-| setup, shift, SS | slack >= 0 | +412.7 ps | 017 | met |
-| hold, both modes, SS / TT / FF | slack >= 0 | +25.5 / +17.2 / +9.6 ps | 017 | met |
-| port-register skew | 5% of the period or 30 ps | 9.0 ps | 017 | met |
-| clock-pin slew | at most 60 ps at TT | 33.1 ps | 017 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 017 | met |
-| port buffers | a buffer at each switching port | electrical passed | 017 | met |
-| static IR drop | 3% per rail | 1.06% (7.45 mV) at 69.64 mW | 017 | met |
-| routing | no marker | routing passed, 0 markers | 017 | met |
-| DRC | no class beyond a stock block | drc passed on 96 of the die's 480 windows that the deck drew; 58,883 markers in 20 rules that stock blocks break too are not judged | 017 | met |
-| LVS | clean | lvs passed (fakeram as black boxes) | 017 | met |
-| RTL compare of the final netlist | every register | rtl passed; 28 of 37,449 compare points rest on random cycles | 017 | met |
-| supply pins on their nets | every pin | grid passed | 017 | met |
-| SLVT share | at most 28% of instances | 0.3% (265 of 98,375, routed) | 017 | met |
-| starting utilization | 50% with padding | 49.88% (floorplan check) | 017 | met |
-| clock trunk wire below M6 | zero | 61.66 um on 115 trunk nets | 017 | open |
-| unpadded pin-dense cells | zero | 0 of 22,293 in the routed layout | 017 | met |
-| shapes on reserved M7 tracks | zero | 0 of 167,382 M7 shapes, routed | 017 | met |
-| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 017 | met |
-| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 017 | met |
+| mutants | as locked | 90% overall, 95% in control logic | 023 | met |
+| line and branch coverage | 90% | 100% and 100% | 023 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +7.2 / +147.3 / +219.5 ps | 023 | met |
+| setup, shift, SS | slack >= 0 | +412.6 ps | 023 | met |
+| hold, both modes, SS / TT / FF | slack >= 0 | +26.2 / +16.7 / +7.8 ps | 023 | met |
+| port-register skew | 5% of the period or 30 ps | 9.4 ps | 023 | met |
+| clock-pin slew | at most 60 ps at TT | 33.2 ps | 023 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 023 | met |
+| port buffers | a buffer at each switching port | electrical passed | 023 | met |
+| static IR drop | 3% per rail | 1.06% (7.43 mV) at 69.65 mW | 023 | met |
+| routing | no marker | routing passed, 0 markers | 023 | met |
+| DRC | no class beyond a stock block | drc passed on 96 of the die's 480 windows that the deck drew; 55,545 markers in 20 rules that stock blocks break too are not judged | 023 | met |
+| LVS | clean | lvs passed (fakeram as black boxes) | 023 | met |
+| RTL compare of the final netlist | every register | rtl passed; 28 of 37,449 compare points rest on random cycles | 023 | met |
+| supply pins on their nets | every pin | grid passed | 023 | met |
+| SLVT share | at most 28% of instances | 0.3% (254 of 98,520, routed) | 023 | met |
+| starting utilization | 50% with padding | 49.88% (floorplan check) | 023 | met |
+| clock trunk wire below M6 | zero | 22.59 um on 115 trunk nets | 023 | open |
+| unpadded pin-dense cells | zero | 0 of 22,293 in the routed layout | 023 | met |
+| shapes on reserved M7 tracks | zero | 0 of 166,816 M7 shapes, routed | 023 | met |
+| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 023 | met |
+| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 023 | met |
 
-Power in the workload is 69.64 mW, 39.19 mW of it in the macros (run 017).
+Power in the workload is 69.65 mW, 39.19 mW of it in the macros (run 023).
 Macro timing, power and IR drop rest on the fakeram typical-only views and
 the assumed 4 mW per macro, so they are estimates.
 
@@ -125,7 +123,7 @@ the assumed 4 mW per macro, so they are estimates.
   M3 between clock buffers about 2 um apart (10.09 um), M5 where the
   router leaves M7 over the west store (3.84 um in one piece), and six
   short track changes; runs 019 and 020 left 22.11 and 22.59 um of the
-  same kinds. Routing the trunks first with M1 to M5 obstructed outside
+  same kinds, and release 1.1 (run 023) the same 22.59 um as run 020. Routing the trunks first with M1 to M5 obstructed outside
   their cells would bar these; a scratch trial of it was stopped by the
   out-of-memory killer and has no result (run 018 record).
 - The trunk lanes (9,958 obstructions on M6 in run 018) take the M6
@@ -141,28 +139,31 @@ the assumed 4 mW per macro, so they are estimates.
   the whole design again, so the new route can break a limit that the old
   one kept: in run 019 a 172 um stripe wire between two placement buffers
   went from 244 to 343 ps of slew at SS (limit 320). Since run 020 the
-  repair caps each driver's wire at 120 um (152 buffers in run 020), and a
-  second repair stage repairs on the new route's extraction. When that
-  stage repairs, it routes the whole design again too (about 40 minutes),
-  and nothing judges that third route before sign-off; in run 020 it had
-  nothing to repair. The cap sits in the repair stage, not in the
-  placement's repair, where the long stripe wires are made.
-- Each repair routes the whole design again because no incremental route
-  has worked on a routed database: run 016's reroute in the extracting
-  session stopped with a segmentation fault on an untouched port net, and
-  run 020's ECO trials read a database written after extraction, which
-  reads back with broken wires (34,921 router markers in a 20 um box
-  against 29; run 020 record). A scratch probe on run 020's repair-stage
-  database, with the parasitics read from a SPEF and no extraction in the
-  session, routed 98 changed nets incrementally in 1,474 s to 0 markers,
-  every other wire kept (run 020 record); it is not in the flow yet. The
-  repair sees the new
-  nets through wire load models only (EST-0027), so it keeps margins (10%
-  slew and capacitance, 8 ps setup).
-- `flow/lib/reroute.tcl` still holds the incremental reroute procedures
-  (`reroute_changed`, `reroute_detailed`, `reroute_marker_nets`), which no
-  stage calls since the ECO stage went in run 020; they go with the next
-  change that reruns the layout stages.
+  repair caps each driver's wire at 120 um (152 buffers in runs 020 and
+  023), and a second repair stage repairs on the new route's extraction.
+  When that stage repairs, it routes the whole design again too (about 40
+  minutes), and nothing judges that third route before sign-off; in runs
+  020 and 023 it had nothing to repair. The cap sits in the repair stage,
+  not in the placement's repair, where the long stripe wires are made.
+  The repair sees the new nets through wire load models only (EST-0027),
+  so it keeps margins (10% slew and capacitance, 8 ps setup).
+- Each repair routes the whole design again. Run 016's incremental reroute
+  in the extracting session stopped with a segmentation fault on an
+  untouched port net, and run 020's ECO trials read a database written
+  after extraction, which reads back with broken wires (34,921 router
+  markers in a 20 um box against 29; run 020 record). Run 021 tried the
+  form of run 020's scratch probe on run 019's build: extraction in a
+  session of its own that writes only the SPEF, the repair on the routed
+  database with that SPEF, and a detailed route of the 307 changed nets
+  alone, every other wire kept. Its route stopped in the third iteration
+  (136 violations left) on a pin without an access point on a net that
+  no edit touched (DRT-1231, `clamp_count[14]` SI); those scripts are not
+  committed.
+- `flow/lib/reroute.tcl` and `flow/lib/guides.tcl` still hold the
+  incremental reroute procedures of the former ECO stage, which no stage
+  calls. Removing them moved the clock tree's legalization by one mirrored
+  instance (run 022), so they stay until a change reruns the layout
+  stages anyway.
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
@@ -179,17 +180,25 @@ the assumed 4 mW per macro, so they are estimates.
 - No ECO stage is left: `make eco` stopped in its port-buffer step on run
   014's routed database (RSZ-3017), and its successor of run 020 on broken
   wires (above); no ECO result exists.
-- Hold at FF is +9.6 ps after extraction in release 1.0 (run 017) and
-  +7.8 ps in run 020.
+- Hold at FF is +7.8 ps after extraction in release 1.1 (run 023; +9.6 ps
+  in release 1.0).
+- Results repeat byte for byte from the same scripts (run 017 against
+  016, run 023 against runs 019 and 020). In the published OpenROAD source
+  of the detailed placer's mirroring step, nets are kept by their database
+  addresses and sorted by wire length, so nets of equal length come in
+  address order; the installed binary was not checked against it. Run 022,
+  with a sourced script shortened and a CI run beside it, mirrored one
+  instance more in the clock-tree stage; which of the two moved it is not
+  settled.
 - The placement IR estimate (`make place-ir`) read 4.65% on each rail on
   the release placement, against the 3% limit, because the timer's default
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; the sign-off analysis at the workload's power read 1.06% (run
   017). `make place-ir` is not part of `make signoff`.
-- CI passed 8 of 8 steps on a fresh clone of commit a019fcc with an empty
-  HOME; the steps took 922 s together (flow through placement 481 s, the
-  function checks 314 s). CI runs the flow through placement only, so it
-  does not exercise the repair stages.
+- CI passed 8 of 8 steps on fresh clones of commits a019fcc (922 s; flow
+  through placement 481 s, the function checks 314 s) and 6e665af (903 s)
+  with an empty HOME. CI runs the flow through placement only, so it does
+  not exercise the repair stages.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
@@ -220,7 +229,7 @@ the assumed 4 mW per macro, so they are estimates.
 | `scripts/checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs, run records, layout pictures |
-| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 020's final database; run 020's sign-off rebuilt the same files; release 1.0's are at its tag) |
+| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 020's final database; the release 1.1 run (023) rebuilt the same files; release 1.0's are at its tag) |
 
 ## Tools
 
