@@ -28,23 +28,36 @@ $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 
 # Repair on extracted parasitics and a new detailed route, a stage of its own
 # so that a change to it leaves the detailed route alone. The second repair
-# stage runs the same two sessions on the repair stage's new route, and
+# stage runs the same sessions on the repair stage's new route, and
 # passes it through unchanged when its extraction shows nothing to repair.
-FLOW_REPAIR := $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
+# REPAIR_ROUTE selects the route of the repair (flow/pds_slice/repair.tcl):
+# full, every signal net routed again (the default), or incremental, only
+# the changed nets, with the extraction in a session of its own.
+REPAIR_ROUTE ?= full
+FLOW_REPAIR := $(FLOW_SCRIPTS)/repair_extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl \
+	$(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
+ifeq ($(filter full incremental,$(REPAIR_ROUTE)),)
+$(error REPAIR_ROUTE is $(REPAIR_ROUTE), not full or incremental)
+endif
+
+# repair_stage: the sessions of one repair stage (1: stage before, 2: stage)
+define repair_stage
+$(if $(filter incremental,$(REPAIR_ROUTE)),$(call flow_run,repair_extract,REPAIR_FROM=$(1) REPAIR_STAGE=$(2) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_extract.tcl))
+	$(call flow_run,repair,REPAIR_FROM=$(1) REPAIR_STAGE=$(2) REPAIR_ROUTE=$(REPAIR_ROUTE) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair.tcl)
+	$(call flow_run,repair_route,REPAIR_STAGE=$(2) REPAIR_ROUTE=$(REPAIR_ROUTE) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_route.tcl)
+endef
 
 $(FLOW_DIR)/repair/key: $(FLOW_DIR)/route/$(FLOW_TOP).odb FORCE
-	$(call flow_key,$< $(FLOW_REPAIR))
+	$(call flow_key,$< $(FLOW_REPAIR),&& echo repair_route $(REPAIR_ROUTE))
 
 $(FLOW_DIR)/repair/$(FLOW_TOP).odb: $(FLOW_DIR)/repair/key
-	$(call flow_run,repair,REPAIR_FROM=route REPAIR_STAGE=repair $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair.tcl)
-	$(call flow_run,repair_route,REPAIR_STAGE=repair $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_route.tcl)
+	$(call repair_stage,route,repair)
 
 $(FLOW_DIR)/repair2/key: $(FLOW_DIR)/repair/$(FLOW_TOP).odb FORCE
-	$(call flow_key,$< $(FLOW_REPAIR))
+	$(call flow_key,$< $(FLOW_REPAIR),&& echo repair_route $(REPAIR_ROUTE))
 
 $(FLOW_DIR)/repair2/$(FLOW_TOP).odb: $(FLOW_DIR)/repair2/key
-	$(call flow_run,repair,REPAIR_FROM=repair REPAIR_STAGE=repair2 $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair.tcl)
-	$(call flow_run,repair_route,REPAIR_STAGE=repair2 $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_route.tcl)
+	$(call repair_stage,repair,repair2)
 
 $(FLOW_DIR)/final/key: $(FLOW_DIR)/repair2/$(FLOW_TOP).odb FORCE
 	$(call flow_key,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))

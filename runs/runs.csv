@@ -19,6 +19,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 018,1b2890c,sign-off (func and shift; SS TT FF),11.4,0.0,7.2,0,24334,13459.3,99467 placed,fourth clock-trunk attempt: stack pads on M6 32 nm tall; trunk lanes on M6 and low trunk guides clipped during detailed routing; M6 spacing of the tree rules single; trunk wire below M6 61.66 -> 19.86 um; SIGNOFF FAIL (27 passed; drc: 24334 M7.AUX.3 from the M6-M7 cut placed 8 nm off each stack; rebuilt: Liberty of the new layout); started at a048507 and resumed at the routing stage (record)
 019,b8c5b6d,sign-off (func and shift; SS TT FF),6.9,0.0,8.1,0,0,13460.2,99470 placed,fourth clock-trunk attempt with the stack vias placed again at their origins; one make signoff from a clean checkout; drc passed; trunk wire below M6 22.11 um; SIGNOFF FAIL (27 passed; electrical: place5246/A 342.6 ps slew at SS on a 172 um net after the repair route; rebuilt: Liberty of the new layout)
 020,d389493,sign-off (func and shift; SS TT FF),7.2,0.0,7.8,0,0,13470.5,99611 placed,run 019 build resumed at the repair stage: wire cap of 120 um in the repair (152 buffers; 148 long wires) and a second repair stage that passed the route on unchanged; first try wrote a database after extraction and failed routing drc lvs; SIGNOFF PASS (29 passed); own clock-trunk rule 22.59 um; not a clean-checkout run
-021,52d69ab,repair stage (changed scripts on run 019's build),,,,,,,,incremental route in the repair stage: extraction in a session of its own that writes only the SPEF; repair on the routed database (152 buffers; 307 changed nets); detailed route of the changed nets alone stopped in iteration 2 (136 violations left) with DRT-1231 on the SI pin of clamp_count[14] whose net no edit touched; scripts not committed (record)
+021,52d69ab,repair stage (changed scripts on run 019's build),,,,,,,,incremental route in the repair stage: extraction in a session of its own that writes only the SPEF; repair on the routed database (152 buffers; 307 changed nets); first try's detailed route of the changed nets stopped in iteration 2 with DRT-1231 on the SI pin of clamp_count[14] whose net no edit touched; second try (net10320 rerouted too) ran 64 iterations and left 101 markers; now behind REPAIR_ROUTE=incremental with a marker stop (record)
 022,6e665af,clock tree (clean checkout; stopped in global route),,,,,,,,clean run of a commit that removed unused reroute procedures from the flow library: synthesis to placement byte for byte run 019's; clock-tree database differs (DPL-0020 mirrored 33857 instances against 33856); a CI run shared the machine; stopped since its views would not match the committed ones; procedures restored in 72cee9c (run 023 record)
 023,39c4a1d,sign-off (func and shift; SS TT FF),7.2,0.0,7.8,0,0,13470.5,99611 placed,release 1.1: one make signoff from a clean checkout of 39c4a1d in 158 minutes (93327 synthesized); SIGNOFF PASS (29 passed); stages to routing byte for byte run 019's and final DEF and netlist run 020's; views-check and rebuilt passed; own clock-trunk rule 22.59 um still open

@@ -1,8 +1,14 @@
-# Repair of pds_slice on its extracted parasitics, first session
+# Repair of pds_slice on its extracted parasitics, repair session
 # The database of the stage before is kept as it is, so that a change here
-# reruns only this stage. This session extracts, repairs and legalizes, and
-# writes the repaired placement with its guides; repair_route.tcl routes it
-# in a session of its own (see there).
+# reruns only this stage. This session repairs on the extracted parasitics
+# and legalizes, and writes the repaired placement with its guides;
+# repair_route.tcl routes it in a session of its own (see there).
+# The route of the repair (REPAIR_ROUTE, mk/layout.mk) is one of two:
+# - full (the default): this session extracts, and every signal wire goes,
+#   so that the next session routes the whole design again;
+# - incremental: repair_extract.tcl has extracted in a session of its own and
+#   written only the SPEF, this session reads the routed database with it,
+#   and only the nets that the edits changed lose their wires.
 # The repair runs twice (mk/layout.mk): the repair stage on the routing
 # stage's route (REPAIR_FROM route, REPAIR_STAGE repair), and the second
 # repair stage on the repair stage's new route (repair, repair2), because
@@ -14,6 +20,10 @@ foreach file [lsort [glob flow/lib/*.tcl]] {
 }
 set repair_from $::env(REPAIR_FROM)
 set repair_stage $::env(REPAIR_STAGE)
+set repair_route $::env(REPAIR_ROUTE)
+if {$repair_route ni {full incremental}} {
+  error "repair: REPAIR_ROUTE is $repair_route, not full or incremental"
+}
 open_stage_corners $repair_from
 puts "repair: $repair_stage from the $repair_from stage, [set_pin_dense_padding] pin-dense masters padded"
 step_done open
@@ -49,9 +59,12 @@ set_thread_count 12
 set_routing_layers -signal M2-[lindex $signal_layers end] -clock [join $trunk_layers -]
 
 # Extracted parasitics
-# The kit has one extraction rule set, used for both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/before_repair.spef
+# The kit has one extraction rule set, used for both corners. For the
+# incremental route, repair_extract.tcl wrote the SPEF (see there).
+if {$repair_route eq "full"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/before_repair.spef
+}
 read_spef -corner slow $out_dir/before_repair.spef
 read_spef -corner fast $out_dir/before_repair.spef
 report_worst_slack -max -digits 1
@@ -115,26 +128,40 @@ if {$repair} {
   filler_placement $fills
   global_connect
 
-  # Every signal wire goes, and the next session routes the whole design
-  # from the guides. In run 016 the incremental reroute of the changed nets,
-  # in the session that had extracted, stopped with a segmentation fault
-  # after a connectivity break on an untouched port net (dose_out_data[13]),
-  # at 48 GB. In run 020 a reroute of six changed nets, from a database
-  # written after extraction, counted 3.2 million markers in its first
-  # iteration: such a database reads back with broken wires (see below).
-  # A scratch probe after run 020 routed 98 changed nets incrementally, to
-  # 0 markers in 1,474 s, from a database that no extraction had passed
-  # through, with the parasitics read from a SPEF; the flow does not do
-  # that yet.
+  # With REPAIR_ROUTE full, every signal wire goes, and the next session
+  # routes the whole design from the guides. In run 016 an incremental
+  # reroute of the changed nets, in the session that had extracted, stopped
+  # with a segmentation fault after a connectivity break on an untouched
+  # port net (dose_out_data[13]), at 48 GB. In run 020 a reroute of six
+  # changed nets, from a database written after extraction, counted 3.2
+  # million markers in its first iteration: such a database reads back with
+  # broken wires (see below).
+  # With REPAIR_ROUTE incremental, only the nets that the edits changed
+  # lose their wires: nets with new members, new nets, nets without a wire,
+  # and the nets on every cell that moved, flipped or changed master. The
+  # next session routes them from the new guides around the kept wires. In
+  # run 021, the first of this form, none of the 307 changed nets had a wire
+  # left by here: the edits and the incremental global route had dropped
+  # them already.
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+  if {$repair_route eq "full"} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[reroute_signal_net $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  } else {
+    set nets [reroute_changed_nets $snap {}]
+  }
   set destroyed 0
-  foreach net [$block getNets] {
-    if {[reroute_signal_net $net] && [$net getWire] ne "NULL"} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "repair: wires of $destroyed signal nets removed for the new route"
+  puts "repair: wires of $destroyed signal nets removed for the $repair_route route"
   check_placement -verbose
   step_done repair
   write_db $out_dir/placed.odb

@@ -34,9 +34,12 @@ cells, single M6 spacing in the tree's non-default rules; runs 018 and 019),
 a cap of 120 um of wire for each driver in the repair stage, and a second
 repair stage on the repair stage's own route (run 020).
 
-The head is not released. After 39c4a1d it changes documents and the
-comments of the repair script; the flow library is byte for byte the
-release's again (72cee9c). A clean run of the head has not been made. Run
+The head is not released. After 39c4a1d it changes documents, adds an
+incremental route to the repair stages behind a switch
+(`REPAIR_ROUTE=incremental`, not the default; run 021), and stops a repair
+stage on any marker that its detailed route leaves; the flow library is
+byte for byte the release's again (72cee9c). A clean run of the head has
+not been made. Run
 022, a clean run of a commit that had only removed unused procedures from
 the flow library, built a clock-tree database that differed from run 019's
 in one mirrored instance, while run 023 rebuilt it byte for byte, so a
@@ -52,8 +55,9 @@ shift through all ten chains. Open:
   018, the best; 61.66 um in release 1.0), after four attempts
   (`signoff/pending`);
 - an incremental route in the repair stages: the first try stopped on a
-  pin of an untouched net (run 021), so each repair still routes the whole
-  design again.
+  pin of an untouched net, and the second, which routes again after such
+  a stop, left 101 markers (run 021), so each repair still routes the
+  whole design again.
 
 The rows of the table below come from the release run (023) unless they
 name another run, and `views/` holds its abstract and Liberty models
@@ -157,13 +161,20 @@ the assumed 4 mW per macro, so they are estimates.
   database with that SPEF, and a detailed route of the 307 changed nets
   alone, every other wire kept. Its route stopped in the third iteration
   (136 violations left) on a pin without an access point on a net that
-  no edit touched (DRT-1231, `clamp_count[14]` SI); those scripts are not
-  committed.
-- `flow/lib/reroute.tcl` and `flow/lib/guides.tcl` still hold the
-  incremental reroute procedures of the former ECO stage, which no stage
-  calls. Removing them moved the clock tree's legalization by one mirrored
-  instance (run 022), so they stay until a change reruns the layout
-  stages anyway.
+  no edit touched (DRT-1231, `clamp_count[14]` SI). A second try removed
+  that net's wire and routed again: all 64 iterations ran, and 101
+  markers stayed from the fourth on (spacing, shorts and end-of-line
+  rules, 41 with a supply net, some with clock trunks); the cause was not
+  found. That form is in the flow as `REPAIR_ROUTE=incremental`, for the
+  next attempt; the default stays `full`. Run 021's stage went on with the
+  101 markers, because the route session counted only unrouted nets;
+  since then it stops on any marker in the router's report.
+- `flow/lib/reroute.tcl` still holds `reroute_changed` and
+  `reroute_marker_nets` of the former ECO stage, which no stage calls
+  (`reroute_detailed` serves the incremental repair route). Removing
+  unused procedures moved the clock tree's legalization by one mirrored
+  instance (run 022), so they stay until a change reruns the layout stages
+  anyway.
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
@@ -247,7 +258,7 @@ off. The project writes no checks of its own for what that command judges.
 | `make bench` | every run of the top-level bench on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS |
+| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS; `REPAIR_ROUTE=incremental` routes only the repair's changed nets (experimental, run 021) |
 | `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
 | `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
 | `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
