@@ -39,12 +39,13 @@ incremental route to the repair stages behind a switch
 (`REPAIR_ROUTE=incremental`, not the default; run 021), and stops a repair
 stage on any marker that its detailed route leaves; the flow library is
 byte for byte the release's again (72cee9c). A clean run of the head has
-not been made. Run
-022, a clean run of a commit that had only removed unused procedures from
-the flow library, built a clock-tree database that differed from run 019's
-in one mirrored instance, while run 023 rebuilt it byte for byte, so a
-change to a sourced script's text may move the layout; the stages before
-the repair read the same scripts at the head as in the release.
+not been made. Run 022, a clean run of a commit that had only removed
+unused procedures from the flow library, built a clock-tree database that
+differed from run 019's in one mirrored instance, while run 023 rebuilt it
+byte for byte, so a change to a sourced script's text may move the layout;
+the stages before the repair read the same scripts at the head as in the
+release, and the default full route of the repair runs the release's
+commands in the release's order.
 
 Closed (run 023): every check of the sign-off command, with routing and
 drc at 0 markers, setup +7.2 ps at SS and hold +7.8 ps at FF; padding and
@@ -63,8 +64,8 @@ The rows of the table below come from the release run (023) unless they
 name another run, and `views/` holds its abstract and Liberty models
 (release 1.0's are at its tag). RTL figures come from commit 705dac8,
 which is also the frozen RTL. CI passed 8 of 8 steps with an empty HOME
-on fresh clones of a019fcc (922 s) and of 6e665af (903 s); the head's
-scripts and tests are a019fcc's but for comments.
+on a fresh clone of 70b053a (the incremental switch and the marker stop)
+in 800 s; the later commits change documents only.
 
 ### RTL freeze
 
@@ -206,10 +207,10 @@ the assumed 4 mW per macro, so they are estimates.
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; the sign-off analysis at the workload's power read 1.06% (run
   017). `make place-ir` is not part of `make signoff`.
-- CI passed 8 of 8 steps on fresh clones of commits a019fcc (922 s; flow
-  through placement 481 s, the function checks 314 s) and 6e665af (903 s)
-  with an empty HOME. CI runs the flow through placement only, so it does
-  not exercise the repair stages.
+- CI passed 8 of 8 steps on a fresh clone of commit 70b053a with an empty
+  HOME in 800 s (flow through placement 443 s; 6e665af: 903 s, a019fcc:
+  922 s). CI runs the flow through placement only, so it does not
+  exercise the repair stages or their incremental form.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
