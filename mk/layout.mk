@@ -35,7 +35,7 @@ $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 # the changed nets, with the extraction in a session of its own.
 REPAIR_ROUTE ?= full
 FLOW_REPAIR := $(FLOW_SCRIPTS)/repair_extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl \
-	$(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
+	$(FLOW_SCRIPTS)/repair_check.tcl scripts/checks/route_markers.py $(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
 ifeq ($(filter full incremental,$(REPAIR_ROUTE)),)
 $(error REPAIR_ROUTE is $(REPAIR_ROUTE), not full or incremental)
 endif
@@ -45,6 +45,26 @@ define repair_stage
 $(if $(filter incremental,$(REPAIR_ROUTE)),$(call flow_run,repair_extract,REPAIR_FROM=$(1) REPAIR_STAGE=$(2) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_extract.tcl))
 	$(call flow_run,repair,REPAIR_FROM=$(1) REPAIR_STAGE=$(2) REPAIR_ROUTE=$(REPAIR_ROUTE) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair.tcl)
 	$(call flow_run,repair_route,REPAIR_STAGE=$(2) REPAIR_ROUTE=$(REPAIR_ROUTE) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_route.tcl)
+$(if $(filter incremental,$(REPAIR_ROUTE)),$(call repair_check,$(2)))
+endef
+
+# repair_check: the incremental route's check of its written database
+# (flow/pds_slice/repair_check.tcl), and the sorting of its markers. The
+# check is needed only when the stage routed: repair_route.tcl removes
+# drc.rpt first and writes it only when it routes, and a stage that passed
+# the database on unchanged has no route to check.
+define repair_check
+	@if [ -f $(@D)/drc.rpt ]; then \
+		echo "flow: repair_check ($(@D)/repair_check.log)"; start=$$(date +%s); \
+		REPAIR_STAGE=$(1) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_check.tcl > $(@D)/repair_check.log 2>&1 \
+			|| { tail -n 30 $(@D)/repair_check.log; rm -f $@; echo "flow: repair_check failed"; exit 1; }; \
+		$(PYTHON) scripts/checks/route_markers.py $(@D)/check.def $(@D)/check.rpt > $(@D)/route_markers.log 2>&1; \
+		status=$$?; cat $(@D)/route_markers.log; \
+		if [ $$status -ne 0 ]; then rm -f $@; echo "flow: repair_check failed"; exit 1; fi; \
+		echo "flow: repair_check done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "flow: repair_check: $(@D) passed its database on unchanged"; \
+	fi
 endef
 
 $(FLOW_DIR)/repair/key: $(FLOW_DIR)/route/$(FLOW_TOP).odb FORCE

@@ -41,6 +41,74 @@ file mkdir $out_dir
 # takes it out of reach of the limit.
 set repair_max_wire_length 120
 
+# Nets of the incremental route beside the changed ones
+# In run 021's incremental route the detailed router's report ended with
+# 101 markers, and a check of the written database in a new session
+# (detailed_route with no iteration left to route) found 20, all between the
+# tree's nets with a non-default rule and the rails. The same check finds
+# 30 such markers on the routing stage's database, whose own route had
+# ended with none: each lies on a pin via that the route drew with the
+# default rule (TAPER in the DEF), which a session that reads the database
+# judges with the net's rule. So a kept net with a rule starts the route
+# with markers that its first iterations, which route only nets without a
+# wire, can't clear, and the later ones tear it up. The 29 nets with a rule
+# (the upper nets of the trees) therefore lose their wires and are routed
+# afresh, as the routing stage routed them.
+# Most other markers of run 021 lay at the pins of new cells, against kept
+# wires that had passed over the place where the cell now stands (net14025
+# at wire14033 against the M2 wire of lookup_q[15]). Such kept nets lose
+# their wires too: every signal net with a guide on M1 to M3 over a new or
+# resized cell (1,179 nets on run 021's repair, a scratch count).
+proc repair_neighbour_nets {insts} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set ys [$grid getGridY]
+  set pitch [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  # Cell boxes by gcell row, so that each guide meets only its rows' cells
+  set rows [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set row [expr {[$box yMin] / $pitch}]} {$row <= [$box yMax] / $pitch} {incr row} {
+      dict lappend rows $row $entry
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {![reroute_signal_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      for {set row [expr {$y0 / $pitch}]} {$row <= $y1 / $pitch && !$hit} {incr row} {
+        if {![dict exists $rows $row]} {
+          continue
+        }
+        foreach cell [dict get $rows $row] {
+          lassign $cell cx0 cy0 cx1 cy1
+          if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/pds_slice.func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -153,6 +221,22 @@ if {$repair} {
     }
   } else {
     set nets [reroute_changed_nets $snap {}]
+    set changed [dict size $nets]
+    set ruled 0
+    foreach net [$block getNets] {
+      if {[reroute_signal_net $net] && [$net getNonDefaultRule] ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr ruled
+      }
+    }
+    set neighbours 0
+    foreach net [repair_neighbour_nets $moving] {
+      if {![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr neighbours
+      }
+    }
+    puts "repair: $changed changed nets, $ruled more with a non-default rule, $neighbours more with guides over new or resized cells"
   }
   set destroyed 0
   dict for {name net} $nets {

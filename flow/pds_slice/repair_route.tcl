@@ -30,6 +30,9 @@ proc repair_route_markers {report} {
   return [regexp -all {violation type:} $text]
 }
 
+# The router's report exists only after a route of this session, which
+# tells make whether the incremental route's check has anything to check.
+file delete -force $out_dir/drc.rpt
 set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
@@ -81,7 +84,10 @@ if {$unrouted > 0} {
   step_done detailed_route
   set markers [repair_route_markers $out_dir/drc.rpt]
   puts "repair: $markers markers left by the detailed route"
-  if {$markers > 0} {
+  # The incremental route's report also lists markers on shapes that the
+  # route removed again (run 021), so there the check session
+  # (repair_check.tcl) judges the written database instead.
+  if {$markers > 0 && $repair_route eq "full"} {
     error "repair: the detailed route left $markers markers ($out_dir/drc.rpt)"
   }
   set removed [trunk_lanes_remove]

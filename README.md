@@ -36,10 +36,11 @@ repair stage on the repair stage's own route (run 020).
 
 The head is not released. After 39c4a1d it changes documents, adds an
 incremental route to the repair stages behind a switch
-(`REPAIR_ROUTE=incremental`, not the default; run 021), and stops a repair
-stage on any marker that its detailed route leaves; the flow library is
-byte for byte the release's again (72cee9c). A clean run of the head has
-not been made. Run 022, a clean run of a commit that had only removed
+(`REPAIR_ROUTE=incremental`, not the default; runs 021 and 024) with a
+check session that judges the database that it writes, and stops the full
+repair route on any marker that its detailed route leaves; the flow
+library is byte for byte the release's again (72cee9c). A clean run of the
+head has not been made. Run 022, a clean run of a commit that had only removed
 unused procedures from the flow library, built a clock-tree database that
 differed from run 019's in one mirrored instance, while run 023 rebuilt it
 byte for byte, so a change to a sourced script's text may move the layout;
@@ -55,10 +56,12 @@ shift through all ten chains. Open:
 - the own clock-trunk rule: 22.59 um below M6 in run 023 (19.86 um in run
   018, the best; 61.66 um in release 1.0), after four attempts
   (`signoff/pending`);
-- an incremental route in the repair stages: the first try stopped on a
-  pin of an untouched net, and the second, which routes again after such
-  a stop, left 101 markers (run 021), so each repair still routes the
-  whole design again.
+- an incremental route in the repair stages as the default: run 024, on
+  a copy of run 019's build, routed 1,513 of the 100,585 nets again and
+  passed its check (31 markers, all of a kind that a session reading any
+  routed database of this design finds, release 1.1's too), but no clean
+  run has used it, so each repair of a clean run still routes the whole
+  design again.
 
 The rows of the table below come from the release run (023) unless they
 name another run, and `views/` holds its abstract and Liberty models
@@ -152,24 +155,41 @@ the assumed 4 mW per macro, so they are estimates.
   not in the placement's repair, where the long stripe wires are made.
   The repair sees the new nets through wire load models only (EST-0027),
   so it keeps margins (10% slew and capacitance, 8 ps setup).
-- Each repair routes the whole design again. Run 016's incremental reroute
-  in the extracting session stopped with a segmentation fault on an
-  untouched port net, and run 020's ECO trials read a database written
-  after extraction, which reads back with broken wires (34,921 router
-  markers in a 20 um box against 29; run 020 record). Run 021 tried the
-  form of run 020's scratch probe on run 019's build: extraction in a
-  session of its own that writes only the SPEF, the repair on the routed
-  database with that SPEF, and a detailed route of the 307 changed nets
-  alone, every other wire kept. Its route stopped in the third iteration
-  (136 violations left) on a pin without an access point on a net that
-  no edit touched (DRT-1231, `clamp_count[14]` SI). A second try removed
-  that net's wire and routed again: all 64 iterations ran, and 101
-  markers stayed from the fourth on (spacing, shorts and end-of-line
-  rules, 41 with a supply net, some with clock trunks); the cause was not
-  found. That form is in the flow as `REPAIR_ROUTE=incremental`, for the
-  next attempt; the default stays `full`. Run 021's stage went on with the
-  101 markers, because the route session counted only unrouted nets;
-  since then it stops on any marker in the router's report.
+- Each repair routes the whole design again by default. Run 016's
+  incremental reroute in the extracting session stopped with a segmentation
+  fault on an untouched port net, and run 020's ECO trials read a database
+  written after extraction, which reads back with broken wires (run 020
+  record). Run 021 routed only the 307 changed nets on run 019's build and
+  ended with 101 markers in the router's report. Run 024 found that the
+  report does not describe the written database: for 78 of the markers a
+  source net has no shape on the marker's layer within 60 nm there, and
+  none of the 101 is among the 20 that the router's own check of the
+  written database in a new session (`detailed_route -droute_end_iter 0`)
+  finds. Those 20 are all metal spacing between
+  pin vias that the route draws with the default rule (TAPER) on the tree's
+  nets with a non-default rule and a rail or a neighbour. The same check
+  finds 30 of that kind on the routing stage's database and 31 on release
+  1.1's final database, whose own routes ended with none: a session that
+  reads the database judges those vias with the net's double spacing.
+  The incremental form (`REPAIR_ROUTE=incremental`) now also routes the 27
+  nets with a rule afresh and the 1,179 signal nets whose guides on M1 to
+  M3 cross a new or resized cell, and a check session of its own judges the
+  written database (`flow/pds_slice/repair_check.tcl`,
+  `scripts/checks/route_markers.py`): it stops on any marker that is not of
+  the TAPER kind. In run 024, on a copy of run 019's build, the check found
+  31 TAPER markers and nothing else, 99,133 of the routing stage's 100,433
+  nets kept their wires, and the second repair stage had nothing to repair.
+  The default stays `full`, because no clean run has used the incremental
+  form (below).
+- The incremental route stops in its third iteration with DRT-1231 on the
+  SI pin of `clamp_count[14]` (net `net10320`, which no edit touches), in
+  runs 021 and 024 alike; the route session then removes that net's wire
+  and routes again, and the first attempt's 20 minutes are lost. The
+  cause was not found. With the check session, run 024's repair stage took
+  3,165 s against 2,468 s for release 1.1's full repair route.
+- `scripts/checks/route_markers.py` passes a TAPER marker without
+  measuring its gap against the default spacing; the kit's rules are left
+  to sign-off's drc, which checks a fifth of the die's windows.
 - `flow/lib/reroute.tcl` still holds `reroute_changed` and
   `reroute_marker_nets` of the former ECO stage, which no stage calls
   (`reroute_detailed` serves the incremental repair route). Removing
@@ -259,7 +279,7 @@ off. The project writes no checks of its own for what that command judges.
 | `make bench` | every run of the top-level bench on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS; `REPAIR_ROUTE=incremental` routes only the repair's changed nets (experimental, run 021) |
+| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS; `REPAIR_ROUTE=incremental` routes only the repair's changed nets, the nets with a non-default rule and those over new cells, and checks the written database in a session of its own (not the default; run 024) |
 | `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
 | `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
 | `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
