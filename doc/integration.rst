@@ -11,7 +11,8 @@ interface".
 These notes describe release 1.1 (tag ``release-1.1``, commit 39c4a1d).
 Its release run, run 023, rebuilt run 020's layout byte for byte, so the
 timing figures below are read from the timing models that both built
-(``views/``), and the sign-off figures are run 023's. A layout figure that
+(``views/`` at the tag; the head's ``views/`` hold run 024's models, which
+these notes do not describe), and the sign-off figures are run 023's. A layout figure that
 names run 017 (release 1.0) was read on that run's database and holds for
 release 1.1 where the text says so; a figure that names an older run was
 not read again. Release 1.1 has the outline, pins, grid, reserved tracks

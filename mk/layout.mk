@@ -31,9 +31,13 @@ $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 # stage runs the same sessions on the repair stage's new route, and
 # passes it through unchanged when its extraction shows nothing to repair.
 # REPAIR_ROUTE selects the route of the repair (flow/pds_slice/repair.tcl):
-# full, every signal net routed again (the default), or incremental, only
-# the changed nets, with the extraction in a session of its own.
-REPAIR_ROUTE ?= full
+# incremental (the default since run 024), only the changed nets, the nets
+# with a non-default rule and the nets over new or resized cells, with the
+# extraction and a check of the written database in sessions of their own;
+# or full, every signal net routed again (releases 1.0 and 1.1). The header
+# of repair.tcl still names full as the default: the sourced scripts stay
+# byte for byte as run 024 ran them until a clean run has rebuilt its layout.
+REPAIR_ROUTE ?= incremental
 FLOW_REPAIR := $(FLOW_SCRIPTS)/repair_extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl \
 	$(FLOW_SCRIPTS)/repair_check.tcl scripts/checks/route_markers.py $(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
 ifeq ($(filter full incremental,$(REPAIR_ROUTE)),)

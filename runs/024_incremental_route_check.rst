@@ -141,3 +141,40 @@ The own rules on the final layout: clock-trunk wire below M6 22.99 um on
 padding 0 of 22,293, reserved tracks 0 of 166,800 M7 shapes. The LEF
 abstract matched the committed one; the three Liberty models differ, as a
 new layout's do, so ``make views-check`` failed.
+
+Sign-off
+--------
+
+The sign-off command ran once on this build (``make signoff
+REPAIR_ROUTE=incremental``, without ``--record``)::
+
+    SIGNOFF FAIL pds_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` failed because the committed Liberty models were release 1.1's
+(1,457 to 1,610 entries differ a corner, for example the setup constraint
+of ``dose_out_ready`` at SS, 137.35 against 127.97 ps); every other check
+passed, drc with 0 markers in the judged rules (deck on 96 of the 480
+windows).
+
+=================================  ========================  ========================
+figure                             run 023 (release 1.1)     run 024 (incremental)
+=================================  ========================  ========================
+setup func SS / TT / FF (ps)       +7.2 / +147.3 / +219.5    +16.9 / +156.9 / +230.8
+setup shift SS                     +412.6 ps                 +412.6 ps
+hold SS / TT / FF (ps)             +26.2 / +16.7 / +7.8      +26.0 / +17.0 / +8.1
+clock skew, port-register skew     77.0, 9.4 ps              80.3, 9.3 ps
+clock-pin slew at TT               33.2 ps                   32.6 ps
+static IR drop                     1.06% (7.43 mV)           1.06% (7.44 mV)
+power in the workload              69.65 mW                  69.64 mW
+drc, judged rules                  0                         0
+markers in stock-class rules       55,545                    55,594
+cells placed (sign-off)            99,611                    99,611
+cell area                          13,470.5 um2              13,470.5 um2
+clock trunk wire below M6          22.59 um                  22.99 um
+=================================  ========================  ========================
+
+Decision: the commit after this record makes the incremental route the
+default and commits this run's Liberty models as ``views/``, so that a
+clean run of that commit can rebuild this layout, as run 023 rebuilt run
+020's. Until such a run, release 1.1 (full repair route) stays the
+release.

@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 021,52d69ab,repair stage (changed scripts on run 019's build),,,,,,,,incremental route in the repair stage: extraction in a session of its own that writes only the SPEF; repair on the routed database (152 buffers; 307 changed nets); first try's detailed route of the changed nets stopped in iteration 2 with DRT-1231 on the SI pin of clamp_count[14] whose net no edit touched; second try (net10320 rerouted too) ran 64 iterations and left 101 markers; now behind REPAIR_ROUTE=incremental with a marker stop (record)
 022,6e665af,clock tree (clean checkout; stopped in global route),,,,,,,,clean run of a commit that removed unused reroute procedures from the flow library: synthesis to placement byte for byte run 019's; clock-tree database differs (DPL-0020 mirrored 33857 instances against 33856); a CI run shared the machine; stopped since its views would not match the committed ones; procedures restored in 72cee9c (run 023 record)
 023,39c4a1d,sign-off (func and shift; SS TT FF),7.2,0.0,7.8,0,0,13470.5,99611 placed,release 1.1: one make signoff from a clean checkout of 39c4a1d in 158 minutes (93327 synthesized); SIGNOFF PASS (29 passed); stages to routing byte for byte run 019's and final DEF and netlist run 020's; views-check and rebuilt passed; own clock-trunk rule 22.59 um still open
+024,3b4f7d0,sign-off (func and shift; SS TT FF),16.9,0.0,8.1,0,0,13470.5,99611 placed,"incremental repair route on run 019's build: nets with a non-default rule and nets with guides over new cells routed afresh (1513 nets); router report 139 markers but its fresh check of the written database 31, all on TAPER pin vias of ruled nets (30 on the routing stage, 31 on release 1.1); 99133 of 100433 nets kept their wires; SIGNOFF FAIL (29 passed; rebuilt: release 1.1 Liberty committed then); own clock-trunk rule 22.99 um; not a clean-checkout run (record)"

@@ -34,38 +34,50 @@ cells, single M6 spacing in the tree's non-default rules; runs 018 and 019),
 a cap of 120 um of wire for each driver in the repair stage, and a second
 repair stage on the repair stage's own route (run 020).
 
-The head is not released. After 39c4a1d it changes documents, adds an
-incremental route to the repair stages behind a switch
-(`REPAIR_ROUTE=incremental`, not the default; runs 021 and 024) with a
-check session that judges the database that it writes, and stops the full
-repair route on any marker that its detailed route leaves; the flow
-library is byte for byte the release's again (72cee9c). A clean run of the
-head has not been made. Run 022, a clean run of a commit that had only removed
-unused procedures from the flow library, built a clock-tree database that
-differed from run 019's in one mirrored instance, while run 023 rebuilt it
-byte for byte, so a change to a sourced script's text may move the layout;
-the stages before the repair read the same scripts at the head as in the
-release, and the default full route of the repair runs the release's
-commands in the release's order.
+The head is not released. After 39c4a1d it makes the incremental repair
+route the default (`REPAIR_ROUTE=incremental`; `full` is the release's
+route), with a check session that judges the database that it writes, and
+commits the Liberty models of run 024's layout as `views/`; the flow
+library is byte for byte the release's (72cee9c). Run 024 ran the head's
+repair stages on a copy of run 019's build, whose stages up to routing are
+byte for byte release 1.1's, and gave:
+
+```
+SIGNOFF FAIL pds_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+```
+
+`rebuilt` failed only because the Liberty models committed then were
+release 1.1's; the head now holds run 024's. Setup was +16.9 ps at SS
+(release 1.1: +7.2), hold +8.1 ps at FF (+7.8), and 99,133 of the routing
+stage's 100,433 nets kept their wires (runs/024_incremental_route_check.rst).
+No clean run of the head has been made, so it is a candidate, not a
+release. Run 022, a clean run of a commit that had only removed unused
+procedures from the flow library, built a clock-tree database that differed
+from run 019's in one mirrored instance, while run 023 rebuilt it byte for
+byte, so a change to a sourced script's text may move the layout; the
+head's sourced scripts are byte for byte those that run 024 ran, except a
+comment of the check session, which writes no database.
 
 Closed (run 023): every check of the sign-off command, with routing and
 drc at 0 markers, setup +7.2 ps at SS and hold +7.8 ps at FF; padding and
 reserved tracks of the own rules; the four-state simulation and the scan
 shift through all ten chains. Open:
 
-- the own clock-trunk rule: 22.59 um below M6 in run 023 (19.86 um in run
-  018, the best; 61.66 um in release 1.0), after four attempts
+- the own clock-trunk rule: 22.59 um below M6 in run 023 and 22.99 um in
+  run 024 (19.86 um in run 018, the best; 61.66 um in release 1.0), after
+  four attempts
   (`signoff/pending`);
-- an incremental route in the repair stages as the default: run 024, on
-  a copy of run 019's build, routed 1,513 of the 100,585 nets again and
-  passed its check (31 markers, all of a kind that a session reading any
-  routed database of this design finds, release 1.1's too), but no clean
-  run has used it, so each repair of a clean run still routes the whole
-  design again.
+- the incremental route of the repair stages (item 7 of the closure
+  issue) is the head's default and passed its check in run 024 (1,513 of
+  100,585 nets routed again; 31 markers, all of a kind that a session
+  reading any routed database of this design finds, release 1.1's too), but
+  no clean run has used it; release 1.1 routes the whole design again in
+  each repair.
 
 The rows of the table below come from the release run (023) unless they
-name another run, and `views/` holds its abstract and Liberty models
-(release 1.0's are at its tag). RTL figures come from commit 705dac8,
+name another run. `views/` holds run 024's Liberty models and the abstract
+that runs 023 and 024 both built (release 1.1's models and release 1.0's
+views are at their tags). RTL figures come from commit 705dac8,
 which is also the frozen RTL. CI passed 8 of 8 steps with an empty HOME
 on a fresh clone of 70b053a (the incremental switch and the marker stop)
 in 800 s; the later commits change documents only.
@@ -179,14 +191,16 @@ the assumed 4 mW per macro, so they are estimates.
   the TAPER kind. In run 024, on a copy of run 019's build, the check found
   31 TAPER markers and nothing else, 99,133 of the routing stage's 100,433
   nets kept their wires, and the second repair stage had nothing to repair.
-  The default stays `full`, because no clean run has used the incremental
-  form (below).
+  The head makes it the default; no clean run has used it yet.
 - The incremental route stops in its third iteration with DRT-1231 on the
   SI pin of `clamp_count[14]` (net `net10320`, which no edit touches), in
   runs 021 and 024 alike; the route session then removes that net's wire
   and routes again, and the first attempt's 20 minutes are lost. The
   cause was not found. With the check session, run 024's repair stage took
   3,165 s against 2,468 s for release 1.1's full repair route.
+- The header of `flow/pds_slice/repair.tcl` still names `full` as the
+  default route: the sourced scripts are kept byte for byte as run 024 ran
+  them until a clean run has rebuilt its layout (`mk/layout.mk` says so).
 - `scripts/checks/route_markers.py` passes a TAPER marker without
   measuring its gap against the default spacing; the kit's rules are left
   to sign-off's drc, which checks a fifth of the die's windows.
@@ -279,7 +293,7 @@ off. The project writes no checks of its own for what that command judges.
 | `make bench` | every run of the top-level bench on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS; `REPAIR_ROUTE=incremental` routes only the repair's changed nets, the nets with a non-default rule and those over new cells, and checks the written database in a session of its own (not the default; run 024) |
+| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS; the repair routes only its changed nets, the nets with a non-default rule and those over new cells, and checks the written database in a session of its own (`REPAIR_ROUTE=incremental`, the default since run 024); `REPAIR_ROUTE=full` routes every net again, as releases 1.0 and 1.1 did |
 | `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
 | `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
 | `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
