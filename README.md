@@ -156,18 +156,20 @@ the assumed 4 mW per macro, so they are estimates.
   sign-off drc of run 018 found it (M7.AUX.3); b8c5b6d fixes it, and run
   019's drc passed.
 - The repair stage judges the routing stage's extraction and then routes
-  the whole design again, so the new route can break a limit that the old
-  one kept: in run 019 a 172 um stripe wire between two placement buffers
+  again (in release 1.1 the whole design, at the head the changed nets and
+  their neighbours), so the new route can break a limit that the old one
+  kept: in run 019 a 172 um stripe wire between two placement buffers
   went from 244 to 343 ps of slew at SS (limit 320). Since run 020 the
   repair caps each driver's wire at 120 um (152 buffers in runs 020 and
   023), and a second repair stage repairs on the new route's extraction.
-  When that stage repairs, it routes the whole design again too (about 40
-  minutes), and nothing judges that third route before sign-off; in runs
-  020 and 023 it had nothing to repair. The cap sits in the repair stage,
+  When that stage repairs, it routes again too (in release 1.1 about 40
+  minutes), and nothing but the check of the incremental route judges that
+  third route before sign-off; in runs 020, 023 and 024 it had nothing to
+  repair. The cap sits in the repair stage,
   not in the placement's repair, where the long stripe wires are made.
   The repair sees the new nets through wire load models only (EST-0027),
   so it keeps margins (10% slew and capacitance, 8 ps setup).
-- Each repair routes the whole design again by default. Run 016's
+- Release 1.1's repairs route the whole design again. Run 016's
   incremental reroute in the extracting session stopped with a segmentation
   fault on an untouched port net, and run 020's ECO trials read a database
   written after extraction, which reads back with broken wires (run 020
