@@ -198,7 +198,11 @@ the assumed 4 mW per macro, so they are estimates.
   SI pin of `clamp_count[14]` (net `net10320`, which no edit touches), in
   runs 021 and 024 alike; the route session then removes that net's wire
   and routes again, and the first attempt's 20 minutes are lost. The
-  cause was not found. With the check session, run 024's repair stage took
+  cause was not found: the stop comes in the third iteration, the first
+  that may tear up kept nets (46 s in, against about 9 minutes for each
+  of the first two), and the cells and fill of `clamp_count[14]`'s row
+  from 127.0 to 131.0 um are the same as in the routing stage, with no new
+  cell nearer than 7.6 um in that row (scratch comparison of the DEFs). With the check session, run 024's repair stage took
   3,165 s against 2,468 s for release 1.1's full repair route.
 - The header of `flow/pds_slice/repair.tcl` still names `full` as the
   default route: the sourced scripts are kept byte for byte as run 024 ran
