@@ -57,10 +57,14 @@ windows of run 021's GDS (``signoff run --only drc``, after ``make final
 gds`` of that build) and passed.
 
 So the incremental route started with about 30 markers on kept clock nets
-that its first three iterations, which route only nets without a wire,
-could not touch; from the fourth on, the router tore up kept nets around
-them and routed them again, and its report kept markers of the removed
-shapes. What it wrote was, by the router's own fresh check, as clean as
+that its first two iterations, which route only nets without a wire (about
+9 minutes each over the whole die), could not touch; from the third on
+(under a minute each, around the markers), the router tore up kept nets
+around them and routed them again, and its report kept markers of the
+removed shapes. The published OpenROAD source of the router turns its
+rip-up-all iterations into ones that route only unrouted nets when the
+design has routed nets; which of the installed binary's iterations those
+are was read from their times only. What it wrote was, by the router's own fresh check, as clean as
 the routing stage.
 
 Changes
