@@ -154,6 +154,11 @@ REPAIR_ROUTE=incremental``, without ``--record``)::
 
     SIGNOFF FAIL pds_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
 
+Two more draws of drc windows on the same GDS (``signoff run --only drc
+--seed 2`` and ``--seed 3``, each 96 of the 480 windows, each with its own
+``--out``) passed too, with 55,268 and 53,578 markers in stock-class rules;
+how far the three draws overlap was not counted.
+
 ``rebuilt`` failed because the committed Liberty models were release 1.1's
 (1,457 to 1,610 entries differ a corner, for example the setup constraint
 of ``dose_out_ready`` at SS, 137.35 against 127.97 ps); every other check
