@@ -41,6 +41,11 @@ the CI not running beside it; which of the two differences moved run 022
 (the scripts or the load) is not settled. Commit 72cee9c puts the
 procedures back at the head.
 
+Later: run 025, a clean run with the release's flow library and nothing
+beside it, built run 022's clock-tree database, and scratch runs of the
+stage alone gave either database from the same input; neither the scripts
+nor the load decided it (run 025 record).
+
 Stages
 ------
 

@@ -1,0 +1,68 @@
+Run 025: the clock-tree stage does not always repeat
+====================================================
+
+Run 025 was a clean clone of 3face7c (``/work/run025``, empty build
+folder ``/var/cache/run025_build``) running ``make route``, to see whether
+the stages before the repair rebuild run 019's databases byte for byte, as
+run 023 had, before a release run of the incremental default. Nothing else
+ran on the machine during its placement and clock tree.
+
+==============================  ==================  ==================
+file                            run 019 (SHA-256)   run 025
+==============================  ==================  ==================
+synth/pds_slice.v               706aef3c841707b9    the same
+floorplan/pds_slice.odb         943875fcb9dc8d99    the same
+pdn/pds_slice.odb               eed43b43ee83184f    the same
+place/pds_slice.odb             6a9fb4c5413b6635    the same
+cts/pds_slice.odb               99e295de6841bf93    36e69581381f911a
+==============================  ==================  ==================
+
+The clock-tree logs differ first in the legalization after the tree, as
+run 022's did::
+
+    run 019:  [INFO DPL-0020] Mirrored 33856 instances   HPWL after 537810.7 u
+    run 025:  [INFO DPL-0020] Mirrored 33857 instances   HPWL after 537810.8 u
+
+Run 025's clock-tree database is byte for byte run 022's. Run 025 had the
+flow library of release 1.1 and no CI beside it, so neither of run 022's
+two differences (a shortened flow library, a CI run beside it) explains
+that result. Run 025 was stopped in its global route.
+
+The clock-tree stage alone, again
+---------------------------------
+
+Scratch clones of the same commit (``/work/cts1`` to ``/work/cts6``), each
+with hard links of run 025's synthesis to placement, ran ``make cts``, two
+at a time:
+
+===========================================  =======================================
+sessions                                     clock-tree database
+===========================================  =======================================
+plain, 8 threads (cts1, cts2)                99e2 (run 019's), 99e2
+``setarch -R`` (no address randomization)    36e6 (run 022's), 99e2
+plain again (cts1, cts2)                     99e2, 36e6
+one thread (``set threads 1`` in cts.tcl)    36e6, 36e6 (336 and 333 s, against 222)
+===========================================  =======================================
+
+With eight threads the stage gave run 019's database in 6 of the 10 runs
+counted here (runs 019 and 023, three plain scratch runs and one without
+address randomization) and run 022's in the other 4 (runs 022 and 025, one
+plain scratch run and one without address randomization). Address
+randomization alone does not decide it. So some
+step of the stage before the legalization depends on how its threads run;
+which step was not found. One thread gave run 022's database twice, which
+does not yet show that one thread always gives it.
+
+What follows
+------------
+
+- "Results repeat byte for byte from the same scripts" held for runs 016 and
+  017 and for runs 019, 020 and 023, but it is not a property of the flow:
+  a clean run of the head reaches run 019's clock-tree database, which run
+  024's layout and the committed Liberty models rest on, only in some runs.
+  A release run that takes the other database builds another layout, and
+  ``rebuilt`` then fails on the committed models.
+- Pinning the stage to one thread, or finding and pinning the step that
+  races, would make it repeat, but it moves the layout, so the views would
+  have to come from a run of that flow first. Neither was done in this
+  session.

@@ -50,13 +50,16 @@ SIGNOFF FAIL pds_slice (not signed off): 29 passed; failed: rebuilt; not applica
 release 1.1's; the head now holds run 024's. Setup was +16.9 ps at SS
 (release 1.1: +7.2), hold +8.1 ps at FF (+7.8), and 99,133 of the routing
 stage's 100,433 nets kept their wires (runs/024_incremental_route_check.rst).
-No clean run of the head has been made, so it is a candidate, not a
-release. Run 022, a clean run of a commit that had only removed unused
-procedures from the flow library, built a clock-tree database that differed
-from run 019's in one mirrored instance, while run 023 rebuilt it byte for
-byte, so a change to a sourced script's text may move the layout; the
-head's sourced scripts are byte for byte those that run 024 ran, except a
-comment of the check session, which writes no database.
+No full clean run of the head has been made, so it is a candidate, not a
+release. Run 025, a clean run of the head's flow stopped after the clock
+tree, rebuilt run 019's synthesis, floorplan, grid and placement byte for
+byte, but its clock-tree database is run 022's, not run 019's: the
+clock-tree stage gives one of two databases from the same scripts and
+input (run 019's in 6 of 10 runs with eight threads, run 022's in 4, and
+run 022's in both runs with one thread; runs/025_clock_tree_repeat.rst).
+Run 024's layout and the committed models rest on run 019's, so a release
+run of the head passes `rebuilt` only if its clock tree comes out as run
+019's did.
 
 Closed (run 023): every check of the sign-off command, with routing and
 drc at 0 markers, setup +7.2 ps at SS and hold +7.8 ps at FF; padding and
@@ -234,14 +237,18 @@ the assumed 4 mW per macro, so they are estimates.
   wires (above); no ECO result exists.
 - Hold at FF is +7.8 ps after extraction in release 1.1 (run 023; +9.6 ps
   in release 1.0).
-- Results repeat byte for byte from the same scripts (run 017 against
-  016, run 023 against runs 019 and 020). In the published OpenROAD source
-  of the detailed placer's mirroring step, nets are kept by their database
-  addresses and sorted by wire length, so nets of equal length come in
-  address order; the installed binary was not checked against it. Run 022,
-  with a sourced script shortened and a CI run beside it, mirrored one
-  instance more in the clock-tree stage; which of the two moved it is not
-  settled.
+- The clock-tree stage does not always repeat: from the same placement
+  and scripts it gave run 019's database in 6 of 10 runs with eight
+  threads and run 022's in the other 4, with or without address
+  randomization, and run 022's in both runs with one thread (run 025). The
+  logs first differ in the legalization after the tree (DPL-0020, 33,856
+  or 33,857 instances mirrored). The step that depends on the threads was
+  not found; the flow is not pinned to one thread there, because that
+  moves the layout that the committed views come from. The other stages
+  repeated whenever they were compared (synthesis to placement in runs
+  019, 022, 023 and 025; routing and repair in runs 019, 020 and 023).
+  Run 022 was put down to its shortened flow library or the CI beside it;
+  run 025 had neither.
 - The placement IR estimate (`make place-ir`) read 4.65% on each rail on
   the release placement, against the 3% limit, because the timer's default
   activity draws 146 mW, about twice the workload. The flow does not stop
