@@ -62,7 +62,33 @@ What follows
   024's layout and the committed Liberty models rest on, only in some runs.
   A release run that takes the other database builds another layout, and
   ``rebuilt`` then fails on the committed models.
-- Pinning the stage to one thread, or finding and pinning the step that
-  races, would make it repeat, but it moves the layout, so the views would
-  have to come from a run of that flow first. Neither was done in this
-  session.
+- Pinning the stage to one thread would make it repeat, but it gives run
+  022's database, which moves the layout, so the views would have to come
+  from a run of that flow first. The fix below keeps run 019's.
+
+The step, and the fix
+---------------------
+
+Four more scratch runs of the stage wrote the database after each step
+(``write_db`` after the tree, the legalization of the tree, the setup
+repair, the hold repair and the last legalization). All four were the same
+at every one of those points, and three of them then saved run 022's
+database and one run 019's: the difference comes from
+``optimize_mirroring`` alone. In the published OpenROAD source it orders
+nets of equal length by their addresses, and the threaded repairs before
+it leave the session's memory in one of several states.
+
+The same legalized database, mirrored in a new session, gave run 019's
+database in all of 9 runs: 3 sessions with the slow Liberty only, 3 of the
+new mirroring session (``flow/pds_slice/cts_mirror.tcl``, both corners and
+the padding), and 3 ``make cts`` of the changed flow from run 025's
+placement, run side by side (215 s for the tree session, 56 s for the
+mirroring session). So the stage now writes its database before mirroring
+(``unmirrored.odb``) and the mirroring session saves the stage, which
+keeps run 019's clock tree and so the layout that release 1.1 and run 024
+rest on. The mirroring session's summary and hold reports equal run 019's;
+one setup path of its report (``stripe_in_data[104]``) reads the stripe
+clock's mean arrival 0.2 ps apart (229.8 against 230.0 ps), since the
+session reads the constraints on another timer state. Nine runs do not
+prove that the new session always gives the same database, and no full
+clean run has used it.
