@@ -86,9 +86,13 @@ placement, run side by side (215 s for the tree session, 56 s for the
 mirroring session). So the stage now writes its database before mirroring
 (``unmirrored.odb``) and the mirroring session saves the stage, which
 keeps run 019's clock tree and so the layout that release 1.1 and run 024
-rest on. The mirroring session's summary and hold reports equal run 019's;
-one setup path of its report (``stripe_in_data[104]``) reads the stripe
+rest on. The committed mirroring session's summary and hold reports equal run
+019's; one setup path of its report (``stripe_in_data[104]``) reads the stripe
 clock's mean arrival 0.2 ps apart (229.8 against 230.0 ps), since the
-session reads the constraints on another timer state. Nine runs do not
-prove that the new session always gives the same database, and no full
-clean run has used it.
+session reads the constraints on another timer state. These six runs of the mirroring
+session had its reports' constraints read after the save and before the
+placement estimate; the committed session reads them after the estimate,
+and one more run of it (on the same legalized database) gave the same
+database again, with the summary and hold reports equal to run 019's. Ten
+runs do not prove that the new session always gives the same database, and
+no full clean run has used it.

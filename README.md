@@ -57,9 +57,12 @@ byte, but its clock-tree database is run 022's, not run 019's: the
 clock-tree stage gives one of two databases from the same scripts and
 input (run 019's in 6 of 10 runs with eight threads, run 022's in 4, and
 run 022's in both runs with one thread; runs/025_clock_tree_repeat.rst).
-Run 024's layout and the committed models rest on run 019's, so a release
-run of the head passes `rebuilt` only if its clock tree comes out as run
-019's did.
+The cause is `optimize_mirroring`, which orders nets of equal length by
+memory address: the databases before it were the same in every probe. The
+head therefore mirrors in a session of its own (`cts_mirror.tcl`), which
+gave run 019's clock-tree database in 10 of 10 runs, 3 of them full
+`make cts` runs, so a release run of the head should rebuild run 024's
+layout; that is not yet shown by a full clean run.
 
 Closed (run 023): every check of the sign-off command, with routing and
 drc at 0 markers, setup +7.2 ps at SS and hold +7.8 ps at FF; padding and
@@ -237,18 +240,19 @@ the assumed 4 mW per macro, so they are estimates.
   wires (above); no ECO result exists.
 - Hold at FF is +7.8 ps after extraction in release 1.1 (run 023; +9.6 ps
   in release 1.0).
-- The clock-tree stage does not always repeat: from the same placement
+- The clock-tree stage did not always repeat: from the same placement
   and scripts it gave run 019's database in 6 of 10 runs with eight
   threads and run 022's in the other 4, with or without address
-  randomization, and run 022's in both runs with one thread (run 025). The
-  logs first differ in the legalization after the tree (DPL-0020, 33,856
-  or 33,857 instances mirrored). The step that depends on the threads was
-  not found; the flow is not pinned to one thread there, because that
-  moves the layout that the committed views come from. The other stages
-  repeated whenever they were compared (synthesis to placement in runs
-  019, 022, 023 and 025; routing and repair in runs 019, 020 and 023).
-  Run 022 was put down to its shortened flow library or the CI beside it;
-  run 025 had neither.
+  randomization, and run 022's in both runs with one thread (run 025).
+  The databases before `optimize_mirroring` were the same in four probed
+  runs, and the mirroring then differed (DPL-0020, 33,856 or 33,857
+  instances). Since 0b7d1d9 the mirroring runs in a session of its own,
+  which gave run 019's database in 10 of 10 runs; ten runs are no proof.
+  The other stages repeated whenever they were compared (synthesis to
+  placement in runs 019, 022, 023 and 025; routing and repair in runs 019,
+  020 and 023), which does not show that they always do. Run 022 was put
+  down to its shortened flow library or the CI beside it; run 025 had
+  neither.
 - The placement IR estimate (`make place-ir`) read 4.65% on each rail on
   the release placement, against the 3% limit, because the timer's default
   activity draws 146 mW, about twice the workload. The flow does not stop
