@@ -51,11 +51,11 @@ release 1.1's; the head now holds run 024's. Setup was +16.9 ps at SS
 (release 1.1: +7.2), hold +8.1 ps at FF (+7.8), and 99,133 of the routing
 stage's 100,433 nets kept their wires (runs/024_incremental_route_check.rst).
 No full clean run of the head has been made, so it is a candidate, not a
-release. Run 025, a clean run of the head's flow stopped after the clock
-tree, rebuilt run 019's synthesis, floorplan, grid and placement byte for
-byte, but its clock-tree database is run 022's, not run 019's: the
-clock-tree stage gives one of two databases from the same scripts and
-input (run 019's in 6 of 10 runs with eight threads, run 022's in 4, and
+release. Run 025, a clean run of 3face7c (before the mirroring change
+below) stopped after the clock tree, rebuilt run 019's synthesis,
+floorplan, grid and placement byte for byte, but its clock-tree database is
+run 022's, not run 019's: the clock-tree stage gave one of two databases
+from the same scripts and input (run 019's in 6 of 10 runs with eight threads, run 022's in 4, and
 run 022's in both runs with one thread; runs/025_clock_tree_repeat.rst).
 The cause is `optimize_mirroring`, which orders nets of equal length by
 memory address: the databases before it were the same in every probe. The
@@ -78,7 +78,10 @@ shift through all ten chains. Open:
   100,585 nets routed again; 31 markers, all of a kind that a session
   reading any routed database of this design finds, release 1.1's too), but
   no clean run has used it; release 1.1 routes the whole design again in
-  each repair.
+  each repair;
+- a full clean run of the head, which should rebuild run 024's layout
+  now that the clock tree's mirroring has a session of its own (run 025),
+  and would make the head a release.
 
 The rows of the table below come from the release run (023) unless they
 name another run. `views/` holds run 024's Liberty models and the abstract
