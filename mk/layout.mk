@@ -38,8 +38,9 @@ $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 # with a non-default rule and the nets over new or resized cells, with the
 # extraction and a check of the written database in sessions of their own;
 # or full, every signal net routed again (releases 1.0 and 1.1). The header
-# of repair.tcl still names full as the default: the sourced scripts stay
-# byte for byte as run 024 ran them until a clean run has rebuilt its layout.
+# of repair.tcl still names full as the default: the repair stage's scripts
+# stay byte for byte as run 024 ran them until a clean run has rebuilt its
+# layout.
 REPAIR_ROUTE ?= incremental
 FLOW_REPAIR := $(FLOW_SCRIPTS)/repair_extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl \
 	$(FLOW_SCRIPTS)/repair_check.tcl scripts/checks/route_markers.py $(FLOW_SDC) $(FLOW_LAYOUT_SETUP)

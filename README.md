@@ -214,8 +214,9 @@ the assumed 4 mW per macro, so they are estimates.
   cell nearer than 7.6 um in that row (scratch comparison of the DEFs). With the check session, run 024's repair stage took
   3,165 s against 2,468 s for release 1.1's full repair route.
 - The header of `flow/pds_slice/repair.tcl` still names `full` as the
-  default route: the sourced scripts are kept byte for byte as run 024 ran
-  them until a clean run has rebuilt its layout (`mk/layout.mk` says so).
+  default route: the repair stage's scripts are kept byte for byte as run
+  024 ran them until a clean run has rebuilt its layout (`mk/layout.mk`
+  says so).
 - `scripts/checks/route_markers.py` passes a TAPER marker without
   measuring its gap against the default spacing; the kit's rules are left
   to sign-off's drc, which checks a fifth of the die's windows.
