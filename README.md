@@ -88,8 +88,8 @@ name another run. `views/` holds run 024's Liberty models and the abstract
 that runs 023 and 024 both built (release 1.1's models and release 1.0's
 views are at their tags). RTL figures come from commit 705dac8,
 which is also the frozen RTL. CI passed 8 of 8 steps with an empty HOME
-on a fresh clone of c5fc9f5 (the incremental default and run 024's
-views) in 743 s.
+on a fresh clone of 0b7d1d9 (the mirroring session) in 780 s; the later
+commits change documents and a makefile comment only.
 
 ### RTL freeze
 
@@ -262,10 +262,11 @@ the assumed 4 mW per macro, so they are estimates.
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; the sign-off analysis at the workload's power read 1.06% (run
   017). `make place-ir` is not part of `make signoff`.
-- CI passed 8 of 8 steps on a fresh clone of commit c5fc9f5 with an empty
-  HOME in 743 s (flow through placement 420 s; 70b053a: 800 s, 6e665af:
-  903 s). CI runs the flow through placement only, so it does not
-  exercise the repair stages, their incremental route or its check.
+- CI passed 8 of 8 steps on a fresh clone of commit 0b7d1d9 with an empty
+  HOME in 780 s (flow through placement 439 s; c5fc9f5: 743 s, 70b053a:
+  800 s). CI runs the flow through placement only, so it does not
+  exercise the clock-tree stage, the repair stages, their incremental
+  route or its check.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
   the in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
