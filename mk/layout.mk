@@ -37,10 +37,7 @@ $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 # incremental (the default since run 024), only the changed nets, the nets
 # with a non-default rule and the nets over new or resized cells, with the
 # extraction and a check of the written database in sessions of their own;
-# or full, every signal net routed again (releases 1.0 and 1.1). The header
-# of repair.tcl still names full as the default: the repair stage's scripts
-# stay byte for byte as run 024 ran them until a clean run has rebuilt its
-# layout.
+# or full, every signal net routed again (releases 1.0 and 1.1).
 REPAIR_ROUTE ?= incremental
 FLOW_REPAIR := $(FLOW_SCRIPTS)/repair_extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl \
 	$(FLOW_SCRIPTS)/repair_check.tcl scripts/checks/route_markers.py $(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
@@ -57,16 +54,22 @@ $(if $(filter incremental,$(REPAIR_ROUTE)),$(call repair_check,$(2)))
 endef
 
 # repair_check: the incremental route's check of its written database
-# (flow/pds_slice/repair_check.tcl), and the sorting of its markers. The
+# (flow/pds_slice/repair_check.tcl), once with each net's own rule and once
+# with the default rules, and the sorting of its markers. The
 # check is needed only when the stage routed: repair_route.tcl removes
 # drc.rpt first and writes it only when it routes, and a stage that passed
 # the database on unchanged has no route to check.
 define repair_check
 	@if [ -f $(@D)/drc.rpt ]; then \
-		echo "flow: repair_check ($(@D)/repair_check.log)"; start=$$(date +%s); \
-		REPAIR_STAGE=$(1) $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_check.tcl > $(@D)/repair_check.log 2>&1 \
+		echo "flow: repair_check ($(@D)/repair_check.log, $(@D)/repair_check_default.log)"; start=$$(date +%s); \
+		REPAIR_STAGE=$(1) REPAIR_CHECK_RULE=net $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_check.tcl \
+			> $(@D)/repair_check.log 2>&1 \
 			|| { tail -n 30 $(@D)/repair_check.log; rm -f $@; echo "flow: repair_check failed"; exit 1; }; \
-		$(PYTHON) scripts/checks/route_markers.py $(@D)/check.def $(@D)/check.rpt > $(@D)/route_markers.log 2>&1; \
+		REPAIR_STAGE=$(1) REPAIR_CHECK_RULE=default $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/repair_check.tcl \
+			> $(@D)/repair_check_default.log 2>&1 \
+			|| { tail -n 30 $(@D)/repair_check_default.log; rm -f $@; echo "flow: repair_check failed"; exit 1; }; \
+		$(PYTHON) scripts/checks/route_markers.py $(@D)/check.def $(@D)/check.rpt \
+			--default-report $(@D)/check_default.rpt > $(@D)/route_markers.log 2>&1; \
 		status=$$?; cat $(@D)/route_markers.log; \
 		if [ $$status -ne 0 ]; then rm -f $@; echo "flow: repair_check failed"; exit 1; fi; \
 		echo "flow: repair_check done in $$(( $$(date +%s) - start )) s"; \

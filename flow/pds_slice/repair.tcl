@@ -4,11 +4,12 @@
 # and legalizes, and writes the repaired placement with its guides;
 # repair_route.tcl routes it in a session of its own (see there).
 # The route of the repair (REPAIR_ROUTE, mk/layout.mk) is one of two:
-# - full (the default): this session extracts, and every signal wire goes,
-#   so that the next session routes the whole design again;
-# - incremental: repair_extract.tcl has extracted in a session of its own and
-#   written only the SPEF, this session reads the routed database with it,
-#   and only the nets that the edits changed lose their wires.
+# - full (releases 1.0 and 1.1): this session extracts, and every signal
+#   wire goes, so that the next session routes the whole design again;
+# - incremental (the default since run 024): repair_extract.tcl has
+#   extracted in a session of its own and written only the SPEF, this
+#   session reads the routed database with it, and only the nets that the
+#   edits changed lose their wires.
 # The repair runs twice (mk/layout.mk): the repair stage on the routing
 # stage's route (REPAIR_FROM route, REPAIR_STAGE repair), and the second
 # repair stage on the repair stage's new route (repair, repair2), because

@@ -19,9 +19,16 @@ report, and sorts each marker into one of two classes:
   marker's layer (a wire, a patch, or a via with a cut on that layer's side);
 - other: every other marker.
 
-It exits 0 only when every marker is a taper marker, and 1 when a marker is
-of the other class, when the report or the DEF is missing, or when a marker
-entry can't be parsed.
+The class does not measure a taper marker's gap. That is left to the
+router: a second check session takes the non-default rules off every net in
+memory and judges the same database with the default rules
+(--default-report, check_default.rpt), and every marker there counts as
+other, so a taper marker's gap must reach the default spacing.
+
+It exits 0 only when every marker of the report is a taper marker and the
+default-rule report has none, and 1 when a marker is of the other class,
+when a report or the DEF is missing, or when a marker entry can't be
+parsed.
 """
 
 import argparse
@@ -122,24 +129,31 @@ def distance(a, b):
     return max(dx, dy)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("def_file")
-    parser.add_argument("report")
-    args = parser.parse_args()
-
-    try:
-        with open(args.report) as handle:
-            report = handle.read()
-        units, ruled = read_ruled_nets(args.def_file)
-    except (OSError, ValueError) as error:
-        print(f"FAIL route_markers: {error}")
-        return 1
-
+def read_markers(path):
+    """Marker entries of a router report; ValueError where an entry can't be parsed."""
+    with open(path) as handle:
+        report = handle.read()
     entries = list(MARKER.finditer(report))
     listed = report.count("violation type:")
     if len(entries) != listed:
-        print(f"FAIL route_markers: {listed} markers in {args.report}, {len(entries)} parsed")
+        raise ValueError(f"{listed} markers in {path}, {len(entries)} parsed")
+    return entries
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("def_file")
+    parser.add_argument("report", help="marker report of the check with each net's own rule")
+    parser.add_argument("--default-report", required=True,
+                        help="marker report of the check with the non-default rules taken off")
+    args = parser.parse_args()
+
+    try:
+        entries = read_markers(args.report)
+        plain = read_markers(args.default_report)
+        units, ruled = read_ruled_nets(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"FAIL route_markers: {error}")
         return 1
 
     reach = REACH_NM * units // 1000
@@ -164,11 +178,16 @@ def main():
             other.append(f"{entry.group('type')} on {layer} at ({entry.group('x0')}, {entry.group('y0')}): "
                          f"{entry.group('srcs')}")
 
+    for entry in plain:
+        other.append(f"{entry.group('type')} on {entry.group('layer')} at ({entry.group('x0')}, "
+                     f"{entry.group('y0')}) with the default rules: {entry.group('srcs')}")
+
     for line in other:
         print(f"  other: {line}")
     verdict = "PASS" if not other else "FAIL"
     print(f"{verdict} route_markers: {len(entries)} markers, {taper} on default-rule (TAPER) shapes of nets "
-          f"with a non-default rule, {len(other)} other ({len(ruled)} nets with a rule in {args.def_file})")
+          f"with a non-default rule, {len(other) - len(plain)} other ({len(ruled)} nets with a rule in "
+          f"{args.def_file}); {len(plain)} markers with the default rules ({args.default_report})")
     return 0 if not other else 1
 
 
