@@ -5,13 +5,10 @@ FLOW_LAYOUT_SETUP := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/setup_layout.tcl 
 	scripts/checks/padding.tcl
 
 $(FLOW_DIR)/cts/key: $(FLOW_DIR)/place/$(FLOW_TOP).odb FORCE
-	$(call flow_key,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_mirror.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
+	$(call flow_key,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SDC) $(FLOW_LAYOUT_SETUP))
 
-# The mirroring runs in a session of its own (flow/pds_slice/cts.tcl says
-# why), which saves the stage.
 $(FLOW_DIR)/cts/$(FLOW_TOP).odb: $(FLOW_DIR)/cts/key
 	$(call flow_run,cts,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/cts.tcl)
-	$(call flow_run,cts_mirror,$(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/cts_mirror.tcl)
 
 cts: $(FLOW_DIR)/cts/$(FLOW_TOP).odb
 

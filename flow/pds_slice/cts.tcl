@@ -92,14 +92,37 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 step_done repair_setup
 repair_hold_with_delay_cells $hold_margin 20
 step_done repair_hold
+
+# Legalization without optimize_mirroring
+# optimize_mirroring visits the nets in the order of their addresses in the
+# session's memory, so the same legalized database gave one of two
+# mirrorings, in this session (run 025) and in a session of its own (run
+# 026). The stage leaves the orientations as legalized.
 detailed_placement
 
-# Mirroring in a session of its own
-# optimize_mirroring orders nets of equal length by their addresses in the
-# session's memory, so after the threaded repairs above the same database
-# gave one of two mirrorings (run 025: 33,856 or 33,857 instances mirrored,
-# in 6 and 4 of 10 runs). The database as legalized here was the same in
-# every run; cts_mirror.tcl reads it in a new session, mirrors, and saves
-# the stage.
-write_db $out_dir/unmirrored.odb
-step_done legalize
+check_placement -verbose
+global_connect
+step_done detailed_placement
+
+save_stage cts
+check_stage_padding cts
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew -scenes slow -digits 1 > $out_dir/skew.rpt
+report_clock_skew -scenes fast -digits 1 >> $out_dir/skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_design_area > $out_dir/area.rpt
+set handle [open $out_dir/summary.rpt w]
+puts $handle "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $handle "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $handle "hold_ps [format %.1f [sta::worst_slack -min]]"
+puts $handle "clock_pins_over_${clock_max_slew}_ps [llength [clock_pins_over_slew $clock_max_slew]]"
+puts $handle "slew_violations [sta::max_slew_violation_count]"
+puts $handle "capacitance_violations [sta::max_capacitance_violation_count]"
+close $handle
+report_tns
+report_wns
+report_worst_slack -min

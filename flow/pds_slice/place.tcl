@@ -52,8 +52,8 @@ global_connect
 step_done repair_design
 
 # Detailed placement
+# No optimize_mirroring, for the reason given in cts.tcl.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 step_done detailed_placement
 
