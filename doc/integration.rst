@@ -8,16 +8,16 @@ through it, so a slice's east edge meets the next slice's west edge without
 any routing between them. What each port does is in "Eriskay-PDS slice:
 interface".
 
-These notes describe release 1.1 (tag ``release-1.1``, commit 39c4a1d).
-Its release run, run 023, rebuilt run 020's layout byte for byte, so the
+These notes describe release 1.2 (tag ``release-1.2``, commit ee3f7c1).
+Its release run, run 026, rebuilt run 024's layout byte for byte, so the
 timing figures below are read from the timing models that both built
-(``views/`` at the tag; the head's ``views/`` hold run 024's models, which
-these notes do not describe), and the sign-off figures are run 023's. A layout figure that
-names run 017 (release 1.0) was read on that run's database and holds for
-release 1.1 where the text says so; a figure that names an older run was
-not read again. Release 1.1 has the outline, pins, grid, reserved tracks
-and abstract LEF of release 1.0; its trunks and repair differ ("Run 023:
-release 1.1, one make signoff from a clean checkout of 39c4a1d").
+(``views/`` at the tag), and the sign-off figures are run 026's. A layout
+figure that names run 017 (release 1.0) was read on that run's database
+and holds for release 1.2 where the text says so; a figure that names an
+older run was not read again. Release 1.2 has the outline, pins, grid,
+reserved tracks and abstract LEF of release 1.0; its trunks and repair
+differ ("Run 026: one make signoff from a clean checkout of ee3f7c1").
+Release 1.1's models are at its tag.
 
 Outline and pins
 ----------------
@@ -100,14 +100,14 @@ clock-to-output time of any output at a 10 fF load, counted from the pin.
 ======  ======================  ======================  ===================================
 corner  ``core_clk`` insertion  ``stripe_clk`` insert.  latest output
 ======  ======================  ======================  ===================================
-SS      234.5 to 361.3 ps       161.9 to 190.7 ps       560.8 ps (``dose_out_data[28]``)
-TT      181.7 to 288.2 ps       128.8 to 153.2 ps       412.1 ps (``dose_out_data[28]``)
-FF      152.3 to 245.5 ps       109.7 to 131.8 ps       326.5 ps (``dose_out_valid``)
+SS      234.8 to 363.9 ps       161.3 to 190.3 ps       562.3 ps (``dose_out_data[28]``)
+TT      181.9 to 290.6 ps       128.2 to 152.7 ps       413.0 ps (``dose_out_data[28]``)
+FF      152.4 to 247.8 ps       108.9 to 131.2 ps       326.7 ps (``dose_out_valid``)
 ======  ======================  ======================  ===================================
 
-The figures are read from the release 1.1 models (the clock tree path arcs
+The figures are read from the release 1.2 models (the clock tree path arcs
 and the clock-to-output tables at 10 fF). The input hold times in the
-models are large (up to 175.8 ps for ``shot_in_data[124]`` at SS), because the
+models are large (up to 174.5 ps for ``shot_in_data[124]`` at SS), because the
 clock reaches the port registers that much after the pin. Once the chip's
 tree is balanced to the insertion delay, they are ordinary
 register-to-register hold checks.
@@ -143,10 +143,10 @@ The slice has eight core chains on ``core_clk`` and two stripe chains on
 ``scan_en``. The reset synchronizer's two flops are off the chains, which
 hold all 12,067 scan flops (SDFH) of the slice. The chains below were
 traced on the global-routed database of run 017, from each output port back
-through the SI pins of the scan flops to the input port. In release 1.1 the
-ports stand where they stood, the floorplan check of run 023 counted the
+through the SI pins of the scan flops to the input port. In release 1.2 the
+ports stand where they stood, the floorplan check of run 026 counted the
 same chain lengths, and ``make scan-sim`` shifted all ten chains on run
-023's final netlist with the same lengths and inversions.
+026's final netlist with the same lengths and inversions.
 
 ==========  ============================  ============================  ============  =======  ============
 chain       in (edge, x um)               out (edge, x um)              clock         flops    output
@@ -181,11 +181,12 @@ Power grid
 ----------
 
 This section describes the grid as it stands in the global-routed
-database of run 017, whose final layout has the same M8 straps. Release
-1.1's global-routed database has the same M8 and M9 shapes: a count of
-the supply nets' M8 pieces, strap heights and full-width pieces and of
-their M9 boxes by width gave the same figures on run 017's and on run
-019's, whose global-routed database is byte for byte run 023's. The cells'
+database of run 017, whose final layout has the same M8 straps. The
+global-routed databases of releases 1.1 and 1.2 have the same M8 and M9
+shapes: a count of the supply nets' M8 pieces, strap heights and
+full-width pieces and of their M9 boxes by width gave the same figures on
+run 017's and on run 019's, whose global-routed database is byte for byte
+run 023's and whose DEF is run 026's. The cells'
 rails run on M1 and M2 along every row. Above them the grid has two
 layers.
 
@@ -222,14 +223,14 @@ on, the wide M9 straps as well.
 The static IR analysis feeds each net where the chip's grid would: bumps on
 a 50 um grid, VDD and VSS offset by half a pitch in x, each over a 16 um
 pad, with every M9 strap of the net under a pad fed at the bump's height
-(168 feed points per supply in runs 017 and 023). Each SRAM is assumed to draw
+(168 feed points per supply in runs 017, 023 and 026). Each SRAM is assumed to draw
 4 mW, which is an estimate. The specification's limit is 3% per rail
 (21 mV at 0.7 V).
 
-The sign-off analysis of run 023, at the workload's power on the routed
-design (69.65 mW, of which 39.19 mW in the macros), reads 1.05% (7.32 mV)
-on VDD and 1.06% (7.43 mV) on VSS (run 017: 1.05% and 1.06%, 7.45 mV on
-VSS).
+The sign-off analysis of run 026, at the workload's power on the routed
+design (69.64 mW, of which 39.19 mW in the macros), reads 1.05% (7.32 mV)
+on VDD and 1.06% (7.44 mV) on VSS (run 023: 7.32 and 7.43 mV; run 017:
+1.05% and 1.06%, 7.45 mV on VSS).
 
 That drop is only the slice's share, from the feed points down to the
 cells. The chip's own drop from the bumps down to the feed points comes on
@@ -271,9 +272,10 @@ Views
 
 ``make views`` writes every view from the final database of one run. The
 abstract and the timing models are also committed in ``views/``. At the
-release 1.1 tag they were written from the final database of run 020, and
-the release run rebuilt the same files (``make views-check`` and
-sign-off's ``rebuilt`` passed 4 of 4 in run 023); at the release 1.0 tag they are run 016's.
+release 1.2 tag they were written from the final database of run 024, and
+the release run rebuilt the same files (``make views-check`` passed 4 of 4
+and sign-off's ``rebuilt`` passed in run 026); at the release 1.1 tag they
+are run 020's and at the release 1.0 tag run 016's.
 ``make views-check`` (and sign-off) compares the committed files with the
 ones just built.
 
@@ -300,21 +302,20 @@ and a clock-to-output table for each output, each against its own clock,
 and the insertion delay of both clocks. ``scan_en`` and the 59 unread bits
 of ``shot_in_data`` have no arcs, and shift mode has no model.
 write_timing_model sets the SDC's derates aside, so the models carry none
-and the chip must apply its own. Hold inside the slice is +7.8 ps at FF
-after extraction (run 023), so where the chip's hold margins are thin, flat
+and the chip must apply its own. Hold inside the slice is +8.1 ps at FF
+after extraction (run 026), so where the chip's hold margins are thin, flat
 timing with the netlist and SPEF is the reference.
 
 Not signed off
 --------------
 
-Release 1.1 is commit 39c4a1d. It was built by one ``make signoff`` from a
-clean checkout (run 023), which gave SIGNOFF PASS with 29 checks passed.
+Release 1.2 is commit ee3f7c1. It was built by one ``make signoff`` from a
+clean checkout (run 026), which gave SIGNOFF PASS with 29 checks passed.
 The slice is still not signed off as the project's closure asks, because
-its own rule on clock trunk wire below M6 fails with 22.59 um on 115 trunk
-nets (M3 8.39, M4 1.68, M5 12.52 um), in pieces of 3.84 um at most
-(release 1.0: 61.66 um). The other two rules hold: no pin-dense cell
-without padding (0 of 22,293) and no shape on a reserved M7 track (0 of
-166,816).
+its own rule on clock trunk wire below M6 fails with 22.99 um on 115 trunk
+nets (M3 10.63, M4 1.58, M5 10.78 um; release 1.1: 22.59 um, release 1.0:
+61.66 um). The other two rules hold: no pin-dense cell without padding (0
+of 22,293) and no shape on a reserved M7 track (0 of 166,800).
 
 ``make rule-report`` writes all three rules of the final layout in one
 report.

@@ -96,3 +96,16 @@ and one more run of it (on the same legalized database) gave the same
 database again, with the summary and hold reports equal to run 019's. Ten
 runs do not prove that the new session always gives the same database, and
 no full clean run has used it.
+
+Later runs
+----------
+
+Run 026, the clean run of ee3f7c1 with the mirroring session, wrote run
+022's database after all (33,857 mirrored), while a scratch ``make cts`` of
+the same flow from the same placement wrote run 019's; their
+``unmirrored.odb`` files were the same. The two clock-tree databases differ
+only in the orientation of ``hold7652``, which the global-route stage's
+legalization sets again, and run 026 built run 024's routed layout byte for
+byte. So run 022's database does not lead to another layout, and stopping
+runs 022 and 025 after the clock tree was not needed. 39fc6a2 removes
+``optimize_mirroring`` from the placement and clock-tree stages (run 027).

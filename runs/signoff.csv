@@ -8,11 +8,11 @@ pds_slice,core_area_um2,42578.9
 pds_slice,die_area_um2,43902.9
 pds_slice,excepted_endpoints,4
 pds_slice,exceptions,6
-pds_slice,hold_slack_ns,0.007763
+pds_slice,hold_slack_ns,0.008073
 pds_slice,max_delays_ns,0.47
 pds_slice,period_ns,0.943
-pds_slice,power_mw,69.6538
-pds_slice,setup_slack_ns,0.007177
+pds_slice,power_mw,69.6401
+pds_slice,setup_slack_ns,0.016945
 pds_slice,synth_cells,93327
 pds_slice,timed_endpoints,50686
-pds_slice,wire_length_um,639255
+pds_slice,wire_length_um,639402

@@ -8,88 +8,64 @@ out on a second 128-bit stream. A 256-bit stripe bus passes through it on its
 own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 (`core_clk`, 943 ps) and 800 MHz (`stripe_clk`).
 
-![routed layout of release 1.1: drawn from run 023's final database, whose DEF is byte for byte run 020's](runs/layout.png)
+![routed layout of release 1.2: drawn from run 026's final database, whose DEF is byte for byte run 024's](runs/layout.png)
 
 ## Status
 
-**Release 1.1 is commit 39c4a1d (tag `release-1.1`): SIGNOFF PASS from one
+**Release 1.2 is commit ee3f7c1 (tag `release-1.2`): SIGNOFF PASS from one
 clean `make signoff`, but not signed off as closure asks**, because the
-project's own clock-trunk rule is unmet (22.59 um of trunk wire below M6).
-Its release run (run 023, `runs/023_release_1_1.rst`) was one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 39c4a1d, in
-a fresh clone with an empty build folder, in 158 minutes:
+project's own clock-trunk rule is unmet (22.99 um of trunk wire below M6).
+Its release run (run 026, `runs/026_release_1_2.rst`) was one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ee3f7c1, in
+a fresh clone with an empty build folder, in 166 minutes:
 
 ```
 SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
 Every own check passed except the clock-trunk rule, so `make signoff`
-exited with an error. The run rebuilt run 020's layout byte for byte (final
-DEF and netlist), and its sign-off figures are run 020's; the committed
-views matched the ones that it built. Release 1.0 (commit 4b6f2e8, tag
-`release-1.0`, run 017) had 61.66 um of trunk wire below M6; release 1.1
-adds the fourth trunk attempt (stack pads on M6 32 nm tall, trunk lanes on
-M6 during detailed routing, trunk guides below M6 only over their own
-cells, single M6 spacing in the tree's non-default rules; runs 018 and 019),
-a cap of 120 um of wire for each driver in the repair stage, and a second
-repair stage on the repair stage's own route (run 020).
+exited with an error. Release 1.2 repairs on the extracted parasitics with
+an incremental route (only the changed nets, the 27 nets with a
+non-default rule and the nets whose guides cross a new cell are routed
+again) and judges the written database in a check session of its own.
+The run rebuilt run 024's layout byte for byte (final DEF and netlist), so
+the committed views matched, and its figures are run 024's: setup +16.9 ps
+at SS (release 1.1: +7.2) and hold +8.1 ps at FF (+7.8). Release 1.1
+(39c4a1d, run 023) routed the whole design again in each repair; release
+1.0 (4b6f2e8, run 017) had 61.66 um of trunk wire below M6.
 
-The head is not released. After 39c4a1d it makes the incremental repair
-route the default (`REPAIR_ROUTE=incremental`; `full` is the release's
-route), with a check session that judges the database that it writes, and
-commits the Liberty models of run 024's layout as `views/`; the flow
-library is byte for byte the release's (72cee9c). Run 024 ran the head's
-repair stages on a copy of run 019's build, whose stages up to routing are
-byte for byte release 1.1's, and gave:
+The head is not released. After ee3f7c1 it:
 
-```
-SIGNOFF FAIL pds_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
-```
+- drops `optimize_mirroring` from the placement and clock-tree stages
+  (39fc6a2). It visits nets in the order of their memory addresses, and
+  from one legalized database it mirrored 33,856 or 33,857 instances, in
+  the stage's session (run 025) and in a session of its own (run 026);
+  without it, two placement runs gave the same database, and three
+  clock-tree runs, one of them with a shorter flow library, gave the same
+  database (run 027);
+- checks the repair route's database a second time with the non-default
+  rules taken off, so that every shape is judged with the default rules
+  (5fbf3f5), and tests `scripts/checks/route_markers.py` in CI
+  (`tests/checks/`);
+- removes two unused reroute procedures from the flow library (cb5664a).
 
-`rebuilt` failed only because the Liberty models committed then were
-release 1.1's; the head now holds run 024's. Setup was +16.9 ps at SS
-(release 1.1: +7.2), hold +8.1 ps at FF (+7.8), and 99,133 of the routing
-stage's 100,433 nets kept their wires (runs/024_incremental_route_check.rst).
-No full clean run of the head has been made, so it is a candidate, not a
-release. Run 025, a clean run of 3face7c (before the mirroring change
-below) stopped after the clock tree, rebuilt run 019's synthesis,
-floorplan, grid and placement byte for byte, but its clock-tree database is
-run 022's, not run 019's: the clock-tree stage gave one of two databases
-from the same scripts and input (run 019's in 6 of 10 runs with eight threads, run 022's in 4, and
-run 022's in both runs with one thread; runs/025_clock_tree_repeat.rst).
-The cause is `optimize_mirroring`, which orders nets of equal length by
-memory address: the databases before it were the same in every probe. The
-head therefore mirrors in a session of its own (`cts_mirror.tcl`), which
-gave run 019's clock-tree database in 10 of 10 runs, 3 of them full
-`make cts` runs, so a release run of the head should rebuild run 024's
-layout; that is not yet shown by a full clean run.
+These change the layout, so the head needs Liberty models of its own and a
+clean run of its own before it can be a release (run 027 below).
 
-Closed (run 023): every check of the sign-off command, with routing and
-drc at 0 markers, setup +7.2 ps at SS and hold +7.8 ps at FF; padding and
-reserved tracks of the own rules; the four-state simulation and the scan
-shift through all ten chains. Open:
+Closed (run 026): every check of the sign-off command, with routing and
+drc at 0 markers; padding and reserved tracks of the own rules; the
+four-state simulation and the scan shift through all ten chains. Open:
 
-- the own clock-trunk rule: 22.59 um below M6 in run 023 and 22.99 um in
-  run 024 (19.86 um in run 018, the best; 61.66 um in release 1.0), after
-  four attempts
-  (`signoff/pending`);
-- the incremental route of the repair stages (item 7 of the closure
-  issue) is the head's default and passed its check in run 024 (1,513 of
-  100,585 nets routed again; 31 markers, all of a kind that a session
-  reading any routed database of this design finds, release 1.1's too), but
-  no clean run has used it; release 1.1 routes the whole design again in
-  each repair;
-- a full clean run of the head, which should rebuild run 024's layout
-  now that the clock tree's mirroring has a session of its own (run 025),
-  and would make the head a release.
+- the own clock-trunk rule: 22.99 um below M6 in run 026 (22.59 um in
+  release 1.1, 19.86 um in run 018, the best; 61.66 um in release 1.0),
+  after four attempts (`signoff/pending`);
+- a clean run of the head.
 
-The rows of the table below come from the release run (023) unless they
-name another run. `views/` holds run 024's Liberty models and the abstract
-that runs 023 and 024 both built (release 1.1's models and release 1.0's
-views are at their tags). RTL figures come from commit 705dac8,
-which is also the frozen RTL. CI passed 8 of 8 steps with an empty HOME
-on a fresh clone of 0b7d1d9 (the mirroring session) in 780 s; the later
-commits change documents and a makefile comment only.
+The rows of the table below come from the release run (026) unless they
+name another run. `views/` holds release 1.2's abstract and Liberty models
+(built by runs 024 and 026 alike). RTL figures come from commit 705dac8,
+which is also the frozen RTL. CI passed 9 of 9 steps with an empty HOME
+on a fresh clone of cb5664a, the head's flow, in 871 s of steps.
 
 ### RTL freeze
 
@@ -98,7 +74,7 @@ changes need a reason from a report, a review or a failing test. The
 outline of RTL freeze, 312.576 x 142.080 um (44,410.8 um2, aspect 2.2), is a
 goal of the limits (`die_area_um2` at most 44,411). The floorplan derives the
 die from the cell area at 50% starting utilization and never exceeds that
-outline; the release run gave 310.784 x 141.265 um.
+outline; the release run (026) gave 310.784 x 141.265 um.
 
 The planned size is about 100,000 cells. The first estimate, 50,000, was
 low because gather's pair queues, the bin directory and the shared scaling
@@ -108,37 +84,37 @@ units apart leaves a tie cell for each constant between units
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 023 | met |
-| cell count | about 100,000 (ceiling 1.5 times) | 93,327 after synthesis, 99,611 placed | 023 | met |
+| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 026 | met |
+| cell count | about 100,000 (ceiling 1.5 times) | 93,327 after synthesis, 99,611 placed | 026 | met |
 | SRAM macros | 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | 001 | met |
-| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 023 | met |
-| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 023 | met |
+| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 026 | met |
+| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 026 | met |
 | dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 014 | met |
 | stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 014 | met |
-| mutants | as locked | 90% overall, 95% in control logic | 023 | met |
-| line and branch coverage | 90% | 100% and 100% | 023 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +7.2 / +147.3 / +219.5 ps | 023 | met |
-| setup, shift, SS | slack >= 0 | +412.6 ps | 023 | met |
-| hold, both modes, SS / TT / FF | slack >= 0 | +26.2 / +16.7 / +7.8 ps | 023 | met |
-| port-register skew | 5% of the period or 30 ps | 9.4 ps | 023 | met |
-| clock-pin slew | at most 60 ps at TT | 33.2 ps | 023 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 023 | met |
-| port buffers | a buffer at each switching port | electrical passed | 023 | met |
-| static IR drop | 3% per rail | 1.06% (7.43 mV) at 69.65 mW | 023 | met |
-| routing | no marker | routing passed, 0 markers | 023 | met |
-| DRC | no class beyond a stock block | drc passed on 96 of the die's 480 windows that the deck drew; 55,545 markers in 20 rules that stock blocks break too are not judged | 023 | met |
-| LVS | clean | lvs passed (fakeram as black boxes) | 023 | met |
-| RTL compare of the final netlist | every register | rtl passed; 28 of 37,449 compare points rest on random cycles | 023 | met |
-| supply pins on their nets | every pin | grid passed | 023 | met |
-| SLVT share | at most 28% of instances | 0.3% (254 of 98,520, routed) | 023 | met |
-| starting utilization | 50% with padding | 49.88% (floorplan check) | 023 | met |
-| clock trunk wire below M6 | zero | 22.59 um on 115 trunk nets | 023 | open |
-| unpadded pin-dense cells | zero | 0 of 22,293 in the routed layout | 023 | met |
-| shapes on reserved M7 tracks | zero | 0 of 166,816 M7 shapes, routed | 023 | met |
-| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 023 | met |
-| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 023 | met |
+| mutants | as locked | 90% overall, 95% in control logic | 026 | met |
+| line and branch coverage | 90% | 100% and 100% | 026 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +16.9 / +156.9 / +230.8 ps | 026 | met |
+| setup, shift, SS | slack >= 0 | +412.6 ps | 026 | met |
+| hold, both modes, SS / TT / FF | slack >= 0 | +26.0 / +17.0 / +8.1 ps | 026 | met |
+| port-register skew | 5% of the period or 30 ps | 9.3 ps | 026 | met |
+| clock-pin slew | at most 60 ps at TT | 32.6 ps | 026 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 026 | met |
+| port buffers | a buffer at each switching port | electrical passed | 026 | met |
+| static IR drop | 3% per rail | 1.06% (7.44 mV) at 69.64 mW | 026 | met |
+| routing | no marker | routing passed, 0 markers | 026 | met |
+| DRC | no class beyond a stock block | drc passed on 96 of the die's 480 windows that the deck drew; 55,594 markers in 20 rules that stock blocks break too are not judged | 026 | met |
+| LVS | clean | lvs passed (fakeram as black boxes) | 026 | met |
+| RTL compare of the final netlist | every register | rtl passed; 28 of 37,449 compare points rest on random cycles | 026 | met |
+| supply pins on their nets | every pin | grid passed | 026 | met |
+| SLVT share | at most 28% of instances | 0.3% (254 of 98,520, routed) | 026 | met |
+| starting utilization | 50% with padding | 49.88% (floorplan check) | 026 | met |
+| clock trunk wire below M6 | zero | 22.99 um on 115 trunk nets | 026 | open |
+| unpadded pin-dense cells | zero | 0 of 22,293 in the routed layout | 026 | met |
+| shapes on reserved M7 tracks | zero | 0 of 166,800 M7 shapes, routed | 026 | met |
+| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 026 | met |
+| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 026 | met |
 
-Power in the workload is 69.65 mW, 39.19 mW of it in the macros (run 023).
+Power in the workload is 69.64 mW, 39.19 mW of it in the macros (run 026).
 Macro timing, power and IR drop rest on the fakeram typical-only views and
 the assumed 4 mW per macro, so they are estimates.
 
@@ -152,8 +128,9 @@ the assumed 4 mW per macro, so they are estimates.
   M3 between clock buffers about 2 um apart (10.09 um), M5 where the
   router leaves M7 over the west store (3.84 um in one piece), and six
   short track changes; runs 019 and 020 left 22.11 and 22.59 um of the
-  same kinds, and release 1.1 (run 023) the same 22.59 um as run 020. Routing the trunks first with M1 to M5 obstructed outside
-  their cells would bar these; a scratch trial of it was stopped by the
+  same kinds, release 1.1 (run 023) the same 22.59 um as run 020, and
+  release 1.2 (runs 024 and 026) 22.99 um. Routing the trunks first with
+  M1 to M5 obstructed outside their cells would bar these; a scratch trial of it was stopped by the
   out-of-memory killer and has no result (run 018 record).
 - The trunk lanes (9,958 obstructions on M6 in run 018) take the M6
   tracks near the rails inside the trunks' guides from every net for the
@@ -165,67 +142,55 @@ the assumed 4 mW per macro, so they are estimates.
   sign-off drc of run 018 found it (M7.AUX.3); b8c5b6d fixes it, and run
   019's drc passed.
 - The repair stage judges the routing stage's extraction and then routes
-  again (in release 1.1 the whole design, at the head the changed nets and
-  their neighbours), so the new route can break a limit that the old one
+  again (in release 1.1 the whole design, since release 1.2 the changed
+  nets and their neighbours), so the new route can break a limit that the old one
   kept: in run 019 a 172 um stripe wire between two placement buffers
   went from 244 to 343 ps of slew at SS (limit 320). Since run 020 the
   repair caps each driver's wire at 120 um (152 buffers in runs 020 and
   023), and a second repair stage repairs on the new route's extraction.
   When that stage repairs, it routes again too (in release 1.1 about 40
   minutes), and nothing but the check of the incremental route judges that
-  third route before sign-off; in runs 020, 023 and 024 it had nothing to
+  third route before sign-off; in runs 020, 023, 024 and 026 it had nothing to
   repair. The cap sits in the repair stage,
   not in the placement's repair, where the long stripe wires are made.
   The repair sees the new nets through wire load models only (EST-0027),
   so it keeps margins (10% slew and capacitance, 8 ps setup).
-- Release 1.1's repairs route the whole design again. Run 016's
-  incremental reroute in the extracting session stopped with a segmentation
-  fault on an untouched port net, and run 020's ECO trials read a database
-  written after extraction, which reads back with broken wires (run 020
-  record). Run 021 routed only the 307 changed nets on run 019's build and
-  ended with 101 markers in the router's report. Run 024 found that the
-  report does not describe the written database: for 78 of the markers a
-  source net has no shape on the marker's layer within 60 nm there, and
-  none of the 101 is among the 20 that the router's own check of the
-  written database in a new session (`detailed_route -droute_end_iter 0`)
-  finds. Those 20 are all metal spacing between
-  pin vias that the route draws with the default rule (TAPER) on the tree's
-  nets with a non-default rule and a rail or a neighbour. The same check
-  finds 30 of that kind on the routing stage's database and 31 on release
-  1.1's final database, whose own routes ended with none: a session that
-  reads the database judges those vias with the net's double spacing.
-  The incremental form (`REPAIR_ROUTE=incremental`) now also routes the 27
-  nets with a rule afresh and the 1,179 signal nets whose guides on M1 to
-  M3 cross a new or resized cell, and a check session of its own judges the
-  written database (`flow/pds_slice/repair_check.tcl`,
-  `scripts/checks/route_markers.py`): it stops on any marker that is not of
-  the TAPER kind. In run 024, on a copy of run 019's build, the check found
-  31 TAPER markers and nothing else, 99,133 of the routing stage's 100,433
-  nets kept their wires, and the second repair stage had nothing to repair.
-  The head makes it the default; no clean run has used it yet.
+- Release 1.1 routed the whole design again in each repair; release 1.2
+  routes only the changed nets, the 27 nets with a non-default rule and
+  the nets whose guides on M1 to M3 cross a new or resized cell (1,513 nets
+  in runs 024 and 026; 99,133 of the routing stage's 100,433 nets keep
+  their wires). Run 016's incremental reroute in the extracting session
+  stopped with a segmentation fault on an untouched port net, and run
+  021's ended with 101 markers in the router's report, which does not
+  describe the written database: for 78 of them a source net has no shape
+  on the marker's layer within 60 nm there (run 024). So a check session
+  of its own judges the written database (`detailed_route
+  -droute_end_iter 0` in a new session, `flow/pds_slice/repair_check.tcl`,
+  `scripts/checks/route_markers.py`) and stops on any marker that is not a
+  metal spacing marker at a pin via that the route draws with the default
+  rule (TAPER) on a net with a non-default rule. A session that reads any
+  routed database of this design finds about 30 of those (31 in runs 024
+  and 026, and on release 1.1's final database), because it judges those
+  vias with the net's double spacing.
 - The incremental route stops in its third iteration with DRT-1231 on the
   SI pin of `clamp_count[14]` (net `net10320`, which no edit touches), in
-  runs 021 and 024 alike; the route session then removes that net's wire
+  runs 021, 024 and 026 alike; the route session then removes that net's wire
   and routes again, and the first attempt's 20 minutes are lost. The
   cause was not found: the stop comes in the third iteration, the first
   that may tear up kept nets (46 s in, against about 9 minutes for each
   of the first two), and the cells and fill of `clamp_count[14]`'s row
   from 127.0 to 131.0 um are the same as in the routing stage, with no new
-  cell nearer than 7.6 um in that row (scratch comparison of the DEFs). With the check session, run 024's repair stage took
-  3,165 s against 2,468 s for release 1.1's full repair route.
-- The header of `flow/pds_slice/repair.tcl` still names `full` as the
-  default route: the repair stage's scripts are kept byte for byte as run
-  024 ran them until a clean run has rebuilt its layout (`mk/layout.mk`
-  says so).
-- `scripts/checks/route_markers.py` passes a TAPER marker without
-  measuring its gap against the default spacing; the kit's rules are left
-  to sign-off's drc, which checks a fifth of the die's windows.
-- `flow/lib/reroute.tcl` still holds `reroute_changed` and
-  `reroute_marker_nets` of the former ECO stage, which no stage calls
-  (`reroute_detailed` serves the incremental repair route). Removing
-  unused procedures moved the clock tree's legalization by one mirrored
-  instance (run 022), so they stay until a change reruns the layout stages
-  anyway.
+  cell nearer than 7.6 um in that row (scratch comparison of the DEFs).
+  With the check session, run 024's repair stage took 3,165 s against
+  2,468 s for release 1.1's full repair route. The sign-off command's
+  closing notes (`signoff help closing`, ASAP7 at 20,000 cells and more)
+  report the same stop of an ECO route on nets that no edit touched, and
+  the same way out.
+- Until 5fbf3f5, `scripts/checks/route_markers.py` passed a TAPER marker
+  without measuring its gap against the default spacing (release 1.2). The
+  head checks the repair route's database a second time with the
+  non-default rules taken off, and wants no marker there. That second
+  check has not yet run on a routed layout (run 027 is routing).
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
@@ -242,29 +207,34 @@ the assumed 4 mW per macro, so they are estimates.
 - No ECO stage is left: `make eco` stopped in its port-buffer step on run
   014's routed database (RSZ-3017), and its successor of run 020 on broken
   wires (above); no ECO result exists.
-- Hold at FF is +7.8 ps after extraction in release 1.1 (run 023; +9.6 ps
-  in release 1.0).
-- The clock-tree stage did not always repeat: from the same placement
-  and scripts it gave run 019's database in 6 of 10 runs with eight
-  threads and run 022's in the other 4, with or without address
-  randomization, and run 022's in both runs with one thread (run 025).
-  The databases before `optimize_mirroring` were the same in four probed
-  runs, and the mirroring then differed (DPL-0020, 33,856 or 33,857
-  instances). Since 0b7d1d9 the mirroring runs in a session of its own,
-  which gave run 019's database in 10 of 10 runs; ten runs are no proof.
-  The other stages repeated whenever they were compared (synthesis to
-  placement in runs 019, 022, 023 and 025; routing and repair in runs 019,
-  020 and 023), which does not show that they always do. Run 022 was put
-  down to its shortened flow library or the CI beside it; run 025 had
-  neither.
+- Hold at FF is +8.1 ps after extraction in release 1.2 (run 026; +7.8 ps
+  in release 1.1, +9.6 ps in release 1.0).
+- The clock-tree stage of release 1.2 does not always repeat.
+  `optimize_mirroring` visits the nets through a hash map keyed by their
+  addresses (published source), and from one legalized database it
+  mirrored 33,856 or 33,857 instances: 33,856 in 6 of 10 runs in the
+  stage's own session (run 025), and in a session of its own in 10 of 10
+  runs of run 025 but then in only one of two (run 026 and a scratch run
+  beside it). The one cell that differs (`hold7652`) is
+  moved by the global-route stage's legalization, which sets its
+  orientation again, so run 026 built run 024's layout byte for byte all
+  the same; runs 022 and 025 had been stopped on the belief that it
+  would not. The placement stage's mirroring gave 28,758 in every
+  clean run, and CI's placement gave 31,288 and, after a flow-library
+  change, 31,287. The head (39fc6a2) runs neither. The global-route
+  database's bytes differ from run to run while its DEF, guides, access
+  points and reports are the same (run 027); the other stages repeated
+  whenever they were compared (routing and repair in runs 019, 020, 023,
+  024 and 026), which does not show that they always do.
 - The placement IR estimate (`make place-ir`) read 4.65% on each rail on
   the release placement, against the 3% limit, because the timer's default
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; the sign-off analysis at the workload's power read 1.06% (run
   017). `make place-ir` is not part of `make signoff`.
-- CI passed 8 of 8 steps on a fresh clone of commit 0b7d1d9 with an empty
-  HOME in 780 s (flow through placement 439 s; c5fc9f5: 743 s, 70b053a:
-  800 s). CI runs the flow through placement only, so it does not
+- CI passed 9 of 9 steps, the new `checks-test` among them, on a fresh
+  clone of commit cb5664a with an empty HOME; its steps took 871 s beside
+  run 027's detailed route (flow through placement 512 s; 0b7d1d9: 780 s
+  in all). CI runs the flow through placement only, so it does not
   exercise the clock-tree stage, the repair stages, their incremental
   route or its check.
 - Surviving mutants (27 of 30 caught): the clock-gate force of lane 1,
@@ -282,7 +252,12 @@ the assumed 4 mW per macro, so they are estimates.
   check on run 012's first placement (B0 off the core edge), the padding
   check on the run-011 clock-tree database, `views-check` on a changed
   Liberty, `rule-report` on a truncated DEF, and the floorplan check's
-  scan item on run 014's placement (one synchronizer stage on a chain).
+  scan item on run 014's placement (one synchronizer stage on a chain), and
+  `scripts/checks/route_markers.py` on made-up reports and DEFs in CI
+  (`make checks-test`: a marker with the default rules, one 60 nm from a
+  TAPER shape, on M3, on a net without a rule, of another type, with an
+  instance as source, and missing or truncated files all fail; ten hand
+  mutants of the script each failed a case).
 
 ## Layout of the repository
 
@@ -297,7 +272,7 @@ the assumed 4 mW per macro, so they are estimates.
 | `scripts/checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs, run records, layout pictures |
-| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 020's final database; the release 1.1 run (023) rebuilt the same files; release 1.0's are at its tag) |
+| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 024's final database; the release 1.2 run (026) rebuilt the same files; releases 1.0 and 1.1 have theirs at their tags) |
 
 ## Tools
 
