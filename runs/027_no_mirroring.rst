@@ -119,12 +119,20 @@ same), and the head commits them. The models read, at SS, an insertion
 delay of 230.4 to 361.2 ps for ``core_clk`` and 172.4 to 207.0 ps for
 ``stripe_clk`` (release 1.2: 234.8 to 363.9 and 161.3 to 190.3 ps).
 
-Not run
--------
+The whole sign-off
+------------------
 
-The other sign-off checks (drc, lvs, IR, equivalence, gate-level
-simulation and the rest) did not run on this layout, and neither did the
-scan shift and four-state simulations. A clean ``make signoff`` of the head
-is the next step. Only the placement, clock-tree and global-route stages
-were run more than once here, so whether it rebuilds this layout, and
-with it the committed models, is for that run to show.
+Last, ``make signoff`` ran on the same build (``/work/ctsB``, with the
+committed models copied in, not a clean checkout): ``views-check`` passed
+4 of 4, every own check passed but the clock-trunk rule (25.62 um), both
+simulations passed, and the sign-off command gave::
+
+    SIGNOFF PASS pds_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with drc at 0 judged markers (55,307 in the stock classes), IR drop 1.05%
+(7.36 mV) at 69.62 mW, 99,539 placed cells and 638,736 um of wire. It
+compared the record with the ``runs/signoff.csv`` of that checkout, which
+held release 1.1's figures. A clean ``make signoff`` of the head is the
+next step. Only the placement, clock-tree and global-route stages were run
+more than once here, so whether it rebuilds this layout, and with it the
+committed models, is for that run to show.

@@ -25,4 +25,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 024,3b4f7d0,sign-off (func and shift; SS TT FF),16.9,0.0,8.1,0,0,13470.5,99611 placed,"incremental repair route on run 019's build: nets with a non-default rule and nets with guides over new cells routed afresh (1513 nets); router report 139 markers but its fresh check of the written database 31, all on TAPER pin vias of ruled nets (30 on the routing stage, 31 on release 1.1); 99133 of 100433 nets kept their wires; SIGNOFF FAIL (29 passed; rebuilt: release 1.1 Liberty committed then); own clock-trunk rule 22.99 um; not a clean-checkout run (record)"
 025,3face7c,clock tree (clean checkout; stopped in global route),,,,,,,,"clean clone of 3face7c with make route: synthesis to placement byte for byte run 019's, clock-tree database run 022's (DPL-0020 33857 mirrored); scratch make cts runs from the same placement gave run 019's database in 6 of 10 eight-thread runs and run 022's in 4, and run 022's in both one-thread runs; the databases before optimize_mirroring were the same in four probed runs; mirroring in a session of its own (0b7d1d9) gave run 019's database in 10 of 10 runs (record)"
 026,ee3f7c1,sign-off (func and shift; SS TT FF),16.9,0.0,8.1,0,0,13470.5,99611 placed,"release 1.2: one make signoff from a clean checkout of ee3f7c1 in 166 minutes (93327 synthesized); SIGNOFF PASS (29 passed); clock-tree mirroring gave run 022's database (DPL-0020 33857) but the global-route stage's legalization set hold7652's orientation again, so routing, repair and final databases are byte for byte run 024's; incremental repair route 1513 nets, DRT-1231 retry, check 31 TAPER markers; views-check and rebuilt passed; own clock-trunk rule 22.99 um still open"
-027,cb5664a,views (from run 026 grid; not a clean run),6.1,0.0,8.0,0,0,,,placement and clock tree without optimize_mirroring: placement 2 of 2 and clock tree 3 of 3 runs byte for byte (one with a shorter flow library); global-route bytes differ but DEF and guides equal; routed 0 markers; repair route 1444 nets without DRT-1231; check 46 TAPER markers and 0 with the default rules; signoff --only slack corners parasitics electrical clocks passed (setup SS +6.1 ps against +16.9 in run 026); clock trunk 25.62 um; views committed for the head; first route attempt killed by the OOM killer beside run 026's sign-off
+027,cb5664a,sign-off (func and shift; SS TT FF; not a clean run),6.1,0.0,8.0,0,0,13461.0,99539 placed,"placement and clock tree without optimize_mirroring: placement 2 of 2 and clock tree 3 of 3 runs byte for byte (one with a shorter flow library); global-route bytes differ but DEF and guides equal; routed 0 markers; repair route 1444 nets without DRT-1231; check 46 TAPER markers and 0 with the default rules; make signoff on the same build: SIGNOFF PASS (30 passed), setup SS +6.1 ps against +16.9 in run 026; clock trunk 25.62 um; views committed for the head; first route attempt killed by the OOM killer beside run 026's sign-off"

@@ -52,9 +52,9 @@ The head is not released. After ee3f7c1 it:
 These change the layout. Run 027 built the head's flow from run 026's
 grid to the views, and the head commits its Liberty models. There sign-off's
 timing checks passed with setup +6.1 ps at SS (release 1.2: +16.9) and
-hold +8.0 ps at FF, and the clock-trunk rule read 25.62 um; the other
-sign-off checks did not run on that layout. No clean run of the head has
-been made, so it is a candidate, not a release
+hold +8.0 ps at FF, and the clock-trunk rule read 25.62 um. A `make
+signoff` on that same build gave SIGNOFF PASS with 30 checks passed. No
+clean run of the head has been made, so it is a candidate, not a release
 (`runs/027_no_mirroring.rst`).
 
 Closed (run 026): every check of the sign-off command, with routing and
