@@ -580,6 +580,79 @@ def case_counts(rng):
     return beats + shots[:500] + writes + shots[500:]
 
 
+# Signed sums
+# Update keeps a target's products as a carry-save pair, whose halves have no
+# sign of their own: only their sum modulo the register width has a value.
+# Negative couplings, and targets that wait for a deferred partner pair, leave
+# ones in the upper bits of both halves, so these cases clamp low, or reach
+# the other partners of a target, only when the residual is formed from the
+# pair's sum.
+
+def sparse_table(points):
+    """256 entries of (v, 0): v as listed by address, 0 elsewhere."""
+    table = [(0, 0)] * 256
+    for address, value in points.items():
+        table[address] = (value, 0)
+    return table
+
+
+SIGNED_SUM_X = {0: 43, 1: 637, 6: 9898, 7: 13871, 8: 16676, 11: 26686, 16: 34450,
+                17: 37691, 22: 46364, 23: 48175, 24: 52216, 30: 68993, 40: 94612,
+                47: 108684, 48: 110485, 51: 114306, 58: 127936, 59: 130586, 64: 140620,
+                70: 156614, 75: 167644, 78: 174124, 81: 179071, 84: 183787, 100: 211944,
+                101: 212147, 108: 227618, 148: 312792, 159: 333251}
+SIGNED_SUM_Y = {0: 56, 18: 38532, 19: 39737, 22: 43663, 36: 74188, 40: 81449, 41: 83642,
+                54: 114141, 58: 124661, 72: 152816, 73: 156834, 76: 165981, 81: 179229,
+                90: 192576, 91: 192749, 95: 196766, 103: 209736, 109: 227393, 113: 236832,
+                122: 251977, 130: 263555, 131: 264268, 149: 301719, 171: 342757,
+                176: 354885, 194: 394637, 212: 439477, 252: 516144}
+
+
+def case_signed_sum(rng):
+    # four mutual partners in bin 0; the third target's residual is
+    # -4,877,041,361, so its dose clamps to 0 and the fourth reads that 0
+    beats = table_beats(sparse_table(SIGNED_SUM_X), sparse_table(SIGNED_SUM_Y))
+    beats.append(param_beat(0, 1, 13, 300, 0, 0))
+    records = [shot_record(27, 79, 78, 81, 47, 15), shot_record(111, 182, 24, 91, 57, 15),
+               shot_record(127, 201, 48, 90, 4, 2), shot_record(128, 255, 58, 76, 43, 4)]
+    assert records == [0xF2F1444E004F001B, 0xF3916C1800B6006F, 0x2041683000C9007F,
+                       0x42B1303A00FF0080]
+    return beats + window_beats(records)
+
+
+def sparse_monotone_table(rng, count, top):
+    addresses = sorted(rng.sample(range(1, 256), count - 1))
+    values = sorted(rng.sample(range(1, top), count))
+    return sparse_table(dict(zip([0] + addresses, values)))
+
+
+def cluster(rng, count, span, sizes, targets):
+    """count shots of random size and target inside a square of span units."""
+    records = []
+    for _ in range(count):
+        w = rng.randint(*sizes)
+        h = rng.randint(*sizes)
+        records.append(shot_record(rng.randint(0, span), rng.randint(0, span), w, h,
+                                   rng.randint(*targets), rng.randrange(16)))
+    return records
+
+
+def case_signed_windows(rng):
+    # 20 windows of 3 to 24 clustered shots over the standard Gaussian tables,
+    # then 20 over sparse monotone tables like those of signed_sum, one sweep
+    # each, all shots of a window in bin 0
+    beats = gaussian_beats(STANDARD_SIGMA, STANDARD_STEP)
+    beats.append(param_beat(STANDARD_STEP, 1, 13, 300, 0, 0))
+    for _ in range(20):
+        beats += window_beats(cluster(rng, rng.randint(3, 24), 120, (10, 90), (1, 255)))
+    beats += table_beats(sparse_monotone_table(rng, 29, 340000),
+                         sparse_monotone_table(rng, 28, 520000))
+    beats.append(param_beat(0, 1, 13, 300, 0, 0))
+    for _ in range(20):
+        beats += window_beats(cluster(rng, rng.randint(3, 24), 200, (20, 100), (1, 255)))
+    return beats
+
+
 CASES = [
     ("workload", case_workload, 101,
      "1,024 shots over the whole grid, range 196 at pitch 256, four sweeps"),
@@ -618,6 +691,10 @@ CASES = [
      "self terms with their leading one at every bit, saturated, zero and negative"),
     ("counts", case_counts, 122,
      "every status count past 1,024 in one window with no sweep"),
+    ("signed_sum", case_signed_sum, 123,
+     "four mutual partners whose third residual is negative past 2^32, clamped to 0"),
+    ("signed_windows", case_signed_windows, 124,
+     "40 windows of 3 to 24 clustered shots, Gaussian then sparse tables, one sweep"),
 ]
 
 

@@ -62,6 +62,13 @@ module update #(
 
   localparam int FINISH_W = $bits(finish_t);
 
+  // A carry-save pair has a value only as the sum of its halves modulo
+  // 2^SUM_W, and neither half has a sign of its own. The pair is therefore
+  // kept as wide as the residual, and the residual is formed modulo the
+  // same width with no half widened. Every sum of a target's products fits
+  // in ACC_W bits and every residual in RESIDUAL_W, so the residual is exact.
+  localparam int SUM_W = RESIDUAL_W;
+
   logic [LANES-1:0] accumulate;
   logic [LANES-1:0] last_product;
   logic [LANES-1:0] last_ahead;
@@ -76,19 +83,19 @@ module update #(
   logic [TAG_W-1:0] last_tag;
 
   logic [PRODUCT_W-1:0] term_q [PORTS];
-  logic [ACC_W-1:0] term [PORTS];
+  logic [SUM_W-1:0] term [PORTS];
   logic any_q;
   logic last_q;
   logic [INDEX_W-1:0] last_index_q;
   logic [TAG_W-1:0] last_tag_q;
 
   logic first_q;
-  logic [ACC_W-1:0] acc_sum_q;
-  logic [ACC_W-1:0] acc_carry_q;
-  logic [ACC_W-1:0] base_sum;
-  logic [ACC_W-1:0] base_carry;
-  logic [ACC_W-1:0] next_sum;
-  logic [ACC_W-1:0] next_carry;
+  logic [SUM_W-1:0] acc_sum_q;
+  logic [SUM_W-1:0] acc_carry_q;
+  logic [SUM_W-1:0] base_sum;
+  logic [SUM_W-1:0] base_carry;
+  logic [SUM_W-1:0] next_sum;
+  logic [SUM_W-1:0] next_carry;
 
   logic resolve_q;
   logic [INDEX_W-1:0] resolve_index_q;
@@ -180,7 +187,7 @@ module update #(
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      term[port] = ACC_W'($signed(term_q[port]));
+      term[port] = SUM_W'($signed(term_q[port]));
     end
   end
 
@@ -195,8 +202,8 @@ module update #(
     assign next_sum = base_sum ^ base_carry ^ term[0];
     assign next_carry = ((base_sum & base_carry) | (base_sum & term[0]) | (base_carry & term[0])) << 1;
   end else begin : g_four
-    logic [ACC_W-1:0] half_sum;
-    logic [ACC_W-1:0] half_carry;
+    logic [SUM_W-1:0] half_sum;
+    logic [SUM_W-1:0] half_carry;
     assign half_sum = base_sum ^ base_carry ^ term[0];
     assign half_carry = ((base_sum & base_carry) | (base_sum & term[0]) | (base_carry & term[0])) << 1;
     assign next_sum = half_sum ^ half_carry ^ term[1];
@@ -251,7 +258,7 @@ module update #(
 
   assign partner_tag = resolve_tag_q;
 
-  // Residual r = (E << 16) - sum - carry
+  // Residual r = (E << 16) - sum - carry, modulo 2^RESIDUAL_W
   // The last term is in the sum registers from the residual cycle on. In
   // the load they hold zero, because no product is accumulated there.
   assign word = dose_rdata_q[residual_index_q[1]];
@@ -269,8 +276,7 @@ module update #(
   assign finish_in.recip = load_valid ? load_recip : own_entry[R_LSB +: 20];
   assign finish_in.target = load_valid ? load_target : own_entry[E_LSB +: 28];
 
-  assign residual = $signed({13'b0, finish_in.target, 16'b0}) - RESIDUAL_W'($signed(acc_sum_q))
-                  - RESIDUAL_W'($signed(acc_carry_q));
+  assign residual = $signed({13'b0, finish_in.target, 16'b0} - acc_sum_q - acc_carry_q);
   assign scale_valid = residual_q | load_valid;
 
   // The residual goes straight into the input registers of the scaling

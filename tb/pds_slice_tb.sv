@@ -700,7 +700,7 @@ module pds_slice_tb;
   task automatic test_small();
     free_streams();
     run_cases_after_resets('{"pair_isolated", "small_windows", "sort_order", "mixed_sizes", "bin_grid",
-                             "fast_issue"});
+                             "fast_issue", "signed_sum", "signed_windows"});
   endtask
 
   task automatic test_stripe();
