@@ -119,11 +119,20 @@ def main():
     # the obstruction. The obstruction carries the minimum width as its
     # design-rule width, so that the router does not apply the wide-metal
     # spacing of a large rectangle.
+    # The reserved tracks run on one grid across abutted slices, so the
+    # bands also open around a neighbour's track whose band reaches into
+    # the slice, such as the east neighbour's first track.
     track_width, track_spacing = layer_rules(args.tech, args.reserved_layer)
     reach = track_width // 2 + track_spacing
     pitch = to_dbu(args.track_pitch) * args.reserved_every
-    tracks = list(range(to_dbu(args.track_offset), width - track_width // 2 + 1, pitch))
-    track_gaps = [(center - reach, center + reach) for center in tracks]
+    offset = to_dbu(args.track_offset)
+    first = -((offset + reach) // pitch)
+    last = (width + reach - offset) // pitch
+    centers = [offset + k * pitch for k in range(first, last + 1)]
+    centers = [center for center in centers if center - reach < width and center + reach > 0]
+    tracks = [center for center in centers if 0 <= center - track_width // 2 and center + track_width // 2 <= width]
+    neighbours = len(centers) - len(tracks)
+    track_gaps = [(center - reach, center + reach) for center in centers]
     supply_width, supply_spacing = layer_rules(args.tech, args.supply_layer)
     supply_gaps = [(x0 - supply_spacing, x1 + supply_spacing)
                    for rects in supply.values() for x0, _, x1, _ in rects]
@@ -159,7 +168,8 @@ def main():
     print(f"abstract: {sum(edges.values())} signal pins on the edges "
           f"(north {edges['north']}, south {edges['south']}, west {edges['west']}, east {edges['east']}); "
           f"supply pins {' '.join(sorted(supply))} on {args.supply_layer}; "
-          f"{len(tracks)} reserved {args.reserved_layer} tracks open")
+          f"{len(tracks)} reserved {args.reserved_layer} tracks open, "
+          f"and {neighbours} band{'' if neighbours == 1 else 's'} of a neighbour's track at the edges")
 
 
 if __name__ == "__main__":
