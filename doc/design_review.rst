@@ -118,9 +118,9 @@ plusargs (``test=...``), model tests by their file under ``tests/model/``.
      - The cell ceiling of 100,000 lets sign-off accept 150,000 synthesized
        cells.
      - medium
-     - Not changed. The ceiling is twice the planned size, because
-       synthesis settings alone move the count by half. The planned 50,000
-       is tracked against the measured count.
+     - Not changed. The planned size is about 100,000 cells, and 1.5 times
+       that is allowed, because synthesis settings alone move the count by
+       half. The planned size is tracked against the measured count.
      - synthesis records in ``runs/`` and the README's table
    * - 15
      - Window of two shots A and B in range over two sweeps: sweep 1's pair

@@ -124,11 +124,12 @@ the logic and clock gates).
 ==========================  ===========================================================
 time                        what the ports show
 ==========================  ===========================================================
-first two edges after fall  a beat can still move, and it belongs to the discarded window
+first two edges after fall  a beat can still move; a table entry taken then is written,
+                            and any other beat belongs to the discarded window
 from the third edge on      ``shot_in_ready`` and ``dose_out_valid`` low
 while low                   both stay low, and no beat moves
-after the rise              ``shot_in_ready`` high by the fourth edge, parameters at
-                            their reset values, kernel tables unchanged
+after the rise              ``shot_in_ready`` rises as the interface's reset table gives,
+                            parameters at their reset values, kernel tables unchanged
 at all times                ``stripe_out_data`` follows ``stripe_in_data``
 ==========================  ===========================================================
 

@@ -41,7 +41,8 @@ carry the chains once they are stitched.
 Input beats
 -----------
 
-Bits 127:124 of ``shot_in_data`` give the kind of beat.
+Bits 127:124 of ``shot_in_data`` give the kind of beat. Bits that a beat's
+table does not list are ignored.
 
 Shot (kind 1)
 ~~~~~~~~~~~~~
@@ -158,11 +159,13 @@ time.
 ============================  ================================================================
 time                          ports
 ============================  ================================================================
-first two edges after fall    a beat can still move; it belongs to the discarded window
+first two edges after fall    a beat can still move; a table entry taken then is written;
+                              any other beat belongs to the discarded window
 from the third edge           ``shot_in_ready`` and ``dose_out_valid`` low
 while low                     both stay low; no beat moves on either stream
-after the rise                ``shot_in_ready`` high by the fourth edge; parameters at their
-                              reset values; tables keep their contents
+after the rise                ``shot_in_ready`` rises just after the fourth ``core_clk`` edge
+                              after the rise, so the first beat moves on the fifth edge;
+                              parameters at their reset values; tables keep their contents
 any time                      ``stripe_out_data`` keeps following ``stripe_in_data``
 ============================  ================================================================
 

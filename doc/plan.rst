@@ -28,8 +28,15 @@ clocks                        ``core_clk`` (943 ps), ``stripe_clk`` (1,250 ps,
 reset                         ``core_rst_n``, active low; the stripe has none
 modes                         ``func`` and ``shift`` (both clocks at 10 ns)
 sizing parameter              ``LANES``, 3 (legal 3 to 5, set by run 001)
-throughput figure             ``FIGURE lane_use_pct N``, goal at least 90
+throughput figure             ``FIGURE lane_use_pct N``, goal at least 90 at
+                              the delivered ``LANES`` = 3 (see below)
 ============================  ===============================================
+
+``lane_use_pct`` is measured by the testbench's ``test=workload``: the
+partner pairs of all sweeps of the workload window, divided by ``LANES``/4
+pairs a cycle times the cycles from the window's last shot to its first dosed
+shot. Five lanes reach about 88% (run 001), because gather reads four
+candidates a cycle.
 
 Number formats
 --------------
@@ -173,7 +180,8 @@ status beat has been accepted, ``shot_in_ready`` stays low, so later
 configuration waits in the stream. A window therefore always uses the tables
 and parameters that were in force when it opened, and its successor gets the
 ones sent after its last shot. Between windows both take effect at once, and
-the shadow registers are copied in when the status beat is accepted.
+if the window held a parameter beat, the shadow registers are copied in when
+the status beat is accepted.
 
 Sort
 ~~~~
@@ -231,7 +239,8 @@ Drain
 
 Egress streams every shot in index order with its dose, then the status beat.
 When the status beat is accepted the slice returns to idle, copies the shadow
-parameters in and raises ``shot_in_ready``.
+parameters in if the window held a parameter beat, and raises
+``shot_in_ready``.
 
 Pipeline
 --------
@@ -307,7 +316,9 @@ Update
 
 Update registers the lane products on arrival, reduces each target's
 products in carry-save form, subtracts the sum and carry from E << 16, scales
-and rounds, and writes the word. A lane flags each product a cycle ahead, so
+and rounds, and writes the word. The halves of a carry-save pair have no sign
+of their own, so the pair is kept as wide as the residual (57 bits) and the
+residual is formed modulo 2^57, with no half widened. A lane flags each product a cycle ahead, so
 update still reads the target word in the cycle of the last product. From
 the cycle the last product of a target reaches update to the cycle its dose
 is written is at most 8 cycles. The RTL asserts this bound. The initial doses
@@ -370,12 +381,13 @@ which it asserts, and a third stage resets the rest of the logic, the
 handshake registers included, one cycle later. The ports
 therefore never change between edges, and no transfer completes while the
 logic behind a port is in reset. Up to two transfers can complete on the two
-edges after ``core_rst_n`` falls, and the reset discards them with the rest
-of the window. The minimum reset length is four ``core_clk`` cycles: two for
+edges after ``core_rst_n`` falls. A table entry taken then is written, since
+the tables are not window state, and the reset discards any other beat with
+the rest of the window. The minimum reset length is four ``core_clk`` cycles: two for
 the synchronizer, one for the handshake stage and one for the logic and the
 clock-gate latches, which the gate wrapper holds open during reset.
-``shot_in_ready`` rises no later than the fourth edge after ``core_rst_n``
-rises. The stripe stages have no reset and run on through a core reset.
+``shot_in_ready`` rises after ``core_rst_n`` rises as the interface's reset
+table gives. The stripe stages have no reset and run on through a core reset.
 
 Scan has eight core chains on ``core_clk`` and two stripe chains on
 ``stripe_clk``, one for each stripe stage, with a shared ``scan_en``. The
