@@ -639,17 +639,18 @@ def cluster(rng, count, span, sizes, targets):
 
 def case_signed_windows(rng):
     # 20 windows of 3 to 24 clustered shots over the standard Gaussian tables,
-    # then 20 over sparse monotone tables like those of signed_sum, one sweep
-    # each, all shots of a window in bin 0
+    # then three sets of sparse monotone tables like those of signed_sum, 20
+    # windows each; one sweep, all shots of a window in bin 0
     beats = gaussian_beats(STANDARD_SIGMA, STANDARD_STEP)
     beats.append(param_beat(STANDARD_STEP, 1, 13, 300, 0, 0))
     for _ in range(20):
         beats += window_beats(cluster(rng, rng.randint(3, 24), 120, (10, 90), (1, 255)))
-    beats += table_beats(sparse_monotone_table(rng, 29, 340000),
-                         sparse_monotone_table(rng, 28, 520000))
     beats.append(param_beat(0, 1, 13, 300, 0, 0))
-    for _ in range(20):
-        beats += window_beats(cluster(rng, rng.randint(3, 24), 200, (20, 100), (1, 255)))
+    for _ in range(3):
+        beats += table_beats(sparse_monotone_table(rng, 29, 340000),
+                             sparse_monotone_table(rng, 28, 520000))
+        for _ in range(20):
+            beats += window_beats(cluster(rng, rng.randint(3, 24), 200, (20, 100), (1, 255)))
     return beats
 
 
@@ -694,7 +695,7 @@ CASES = [
     ("signed_sum", case_signed_sum, 123,
      "four mutual partners whose third residual is negative past 2^32, clamped to 0"),
     ("signed_windows", case_signed_windows, 124,
-     "40 windows of 3 to 24 clustered shots, Gaussian then sparse tables, one sweep"),
+     "80 windows of 3 to 24 clustered shots, Gaussian then sparse tables, one sweep"),
 ]
 
 

@@ -105,3 +105,31 @@ def test_counts_pass_1024():
     counts = (window.dropped, window.out_of_grid, window.pitch_breaks, window.tables_dropped,
               window.clamps)
     assert min(counts) >= 1024
+
+
+def test_signed_sum_clamps_the_third_target_low():
+    window = run_case("signed_sum")[0]
+    assert [entry["dose"] for entry in window.entries] == [40, 50, 0, 37]
+    assert window.clamps == 1
+
+    # target 2: E = 17,280, partners 0, 1 and 3 with the initial dose of 3
+    entry = window.entries[2]
+    assert entry["target"] == 17280
+    assert sorted(window.partner_lists[2]) == [(0, -252459), (1, 33300679), (3, 117691023)]
+    total = -252459 * 40 + 33300679 * 50 + 117691023 * 37
+    assert total == 6009503441
+    assert (entry["target"] << 16) - total == -4877041361
+
+
+def test_signed_windows_mix_signs_behind_many_partners():
+    windows = run_case("signed_windows")
+    assert len(windows) == 80
+    assert all(1 <= window.sweeps and len(window.entries) >= 3 for window in windows)
+    # targets with three partners or more and a negative coupling among them,
+    # in the sparse-table windows
+    mixed = sum(len(row) >= 3 and any(k < 0 for _, k in row)
+                for window in windows[20:] for row in window.partner_lists)
+    assert mixed >= 100
+    # doses clamped at both ends
+    doses = [entry["dose"] for window in windows for entry in window.entries]
+    assert 0 in doses and 65535 in doses
