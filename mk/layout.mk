@@ -31,11 +31,13 @@ $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/key
 # stage runs the same sessions on the repair stage's new route, and
 # passes it through unchanged when its extraction shows nothing to repair.
 # REPAIR_ROUTE selects the route of the repair (flow/pds_slice/repair.tcl):
-# incremental (the default since run 024), only the changed nets, the nets
-# with a non-default rule and the nets over new or resized cells, with the
-# extraction and a check of the written database in sessions of their own;
-# or full, every signal net routed again (releases 1.0 and 1.1).
-REPAIR_ROUTE ?= incremental
+# full (the default), every signal net routed again; or incremental, only
+# the changed nets, the nets with a non-default rule and the nets over new
+# or resized cells, with the extraction and a check of the written database
+# in sessions of their own. On run 031's layout the incremental route
+# stopped on DRT-1231, its retry in the same session kept 3,596 markers and
+# the check session stopped on DRT-1231 too; the full route ended with none.
+REPAIR_ROUTE ?= full
 FLOW_REPAIR := $(FLOW_SCRIPTS)/repair_extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl \
 	$(FLOW_SCRIPTS)/repair_check.tcl scripts/checks/route_markers.py $(FLOW_SDC) $(FLOW_LAYOUT_SETUP)
 ifeq ($(filter full incremental,$(REPAIR_ROUTE)),)
