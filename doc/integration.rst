@@ -8,7 +8,11 @@ through it, so a slice's east edge meets the next slice's west edge without
 any routing between them. What each port does is in "Eriskay-PDS slice:
 interface".
 
-These notes describe release 1.2 (tag ``release-1.2``, commit ee3f7c1).
+These notes describe release 1.2 (tag ``release-1.2``, commit ee3f7c1),
+the last release. Its ``update`` has a fault that can clamp a dose high
+where it should clamp low, and its abstract blocks the east neighbour's
+first reserved M7 track (below); the head mends both, but its layout (run
+031) misses setup and is not released (README, Status).
 Its release run, run 026, rebuilt run 024's layout byte for byte, so the
 timing figures below are read from the timing models that both built
 (``views/`` at the tag), and the sign-off figures are run 026's. A layout
@@ -265,8 +269,12 @@ run over the slice: M1 to M6 and M8 are blocked whole, and the slice's own
 M7 wires may stand on the neighbouring tracks, so a wider wire would break
 spacing. On M9 the chip connects only to the supply pins. The abstract
 LEF says the same: its M7 obstructions leave a 0.096 um gap around each
-reserved track and carry a design-rule width of 0.032 um, so a router keeps
-minimum spacing to them.
+reserved track of the row's grid that comes within reach, the east
+neighbour's first track at 310.800 um included, so the last obstruction
+ends at 310.752 um, and they carry a design-rule width of 0.032 um, so a
+router keeps minimum spacing to them. The abstract of release 1.2 (at its
+tag) leaves no gap for that neighbour's track: its last M7 obstruction
+runs to the east edge.
 
 Views
 -----
@@ -276,7 +284,8 @@ abstract and the timing models are also committed in ``views/``. At the
 release 1.2 tag they were written from the final database of run 024, and
 the release run rebuilt the same files (``make views-check`` passed 4 of 4
 and sign-off's ``rebuilt`` passed in run 026); at the release 1.1 tag they
-are run 020's and at the release 1.0 tag run 016's.
+are run 020's and at the release 1.0 tag run 016's. At the head they are
+run 031's, from a layout that misses setup.
 ``make views-check`` (and sign-off) compares the committed files with the
 ones just built.
 

@@ -4,9 +4,10 @@
 # and legalizes, and writes the repaired placement with its guides;
 # repair_route.tcl routes it in a session of its own (see there).
 # The route of the repair (REPAIR_ROUTE, mk/layout.mk) is one of two:
-# - full (releases 1.0 and 1.1): this session extracts, and every signal
-#   wire goes, so that the next session routes the whole design again;
-# - incremental (the default since run 024): repair_extract.tcl has
+# - full (the default; releases 1.0 and 1.1, run 031): this session
+#   extracts, and every signal wire goes, so that the next session routes
+#   the whole design again;
+# - incremental (release 1.2; failed in run 031): repair_extract.tcl has
 #   extracted in a session of its own and written only the SPEF, this
 #   session reads the routed database with it, and only the nets that the
 #   edits changed lose their wires.
