@@ -63,7 +63,9 @@ another run; run 031's are in its record. The function rows (lane use,
 mutants, coverage) read the same on effde24's RTL in run 031. `views/`
 holds run 031's abstract and Liberty models, the head's layout, which
 misses setup; release 1.2's are at its tag. CI passed 9 of 9 steps with an
-empty HOME on a fresh clone of d1ed6f7 (effde24's RTL and the new tests).
+empty HOME on fresh clones of d1ed6f7 (effde24's RTL and the new tests) and
+of c40b0ab (run 031's views), 1,472 s of steps on c40b0ab beside run 031's
+sign-off.
 
 ### RTL
 
