@@ -4,7 +4,7 @@ source flow/pds_slice/setup_layout.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
-open_stage_corners repair2
+open_stage_corners eco
 step_done open
 set out_dir $build_dir/final
 file mkdir $out_dir

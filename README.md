@@ -242,7 +242,7 @@ off. The project writes no checks of its own for what that command judges.
 | `make bench` | every run of the top-level bench on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan and placement in `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), final database, netlist, SDC and SPEF, GDS; the repair routes every signal net again (`REPAIR_ROUTE=full`, the default, as in releases 1.0 and 1.1 and run 031); `REPAIR_ROUTE=incremental` routes only the changed nets, the nets with a non-default rule and those over new cells, and checks the written database in a session of its own, as in release 1.2 (it failed on run 031's layout) |
+| `make cts`, `make grt`, `make route`, `make repair`, `make repair2`, `make eco`, `make final`, `make gds` | clock trees, global route, detailed route, repair on extracted parasitics with a new detailed route, the same repair on that route (passed on unchanged when it finds nothing), the ECO stage (near-critical nets with many loads over a wide box get one buffer per group of nearby loads, then every signal net is routed again; passed on unchanged when no net qualifies), final database, netlist, SDC and SPEF, GDS; the repair routes every signal net again (`REPAIR_ROUTE=full`, the default, as in releases 1.0 and 1.1 and run 031); `REPAIR_ROUTE=incremental` routes only the changed nets, the nets with a non-default rule and those over new cells, and checks the written database in a session of its own, as in release 1.2 (it failed on run 031's layout) |
 | `make place-ir` | static IR estimate of the placed database with the chip's feed points, one session per supply |
 | `make views` | hand-off views of the final database: GDS and netlist in `build/flow/final/`; SPEF (slow, fast), SDC (func, shift), abstract LEF and Liberty at SS, TT and FF in `build/flow/views/` |
 | `make views-check` | compares the committed abstract and Liberty in `views/` with the ones just built |
