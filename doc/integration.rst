@@ -8,20 +8,19 @@ through it, so a slice's east edge meets the next slice's west edge without
 any routing between them. What each port does is in "Eriskay-PDS slice:
 interface".
 
-These notes describe release 1.2 (tag ``release-1.2``, commit ee3f7c1),
-the last release. Its ``update`` has a fault that can clamp a dose high
-where it should clamp low, and its abstract blocks the east neighbour's
-first reserved M7 track (below); the head mends both, but its layout (run
-031) misses setup and is not released (README, Status).
-Its release run, run 026, rebuilt run 024's layout byte for byte, so the
-timing figures below are read from the timing models that both built
-(``views/`` at the tag), and the sign-off figures are run 026's. A layout
-figure that names run 017 (release 1.0) was read on that run's database
-and holds for release 1.2 where the text says so; a figure that names an
-older run was not read again. Release 1.2 has the outline, pins, grid,
-reserved tracks and abstract LEF of release 1.0; its trunks and repair
-differ ("Run 026: one make signoff from a clean checkout of ee3f7c1").
-Release 1.1's models are at its tag.
+These notes describe release 1.3 (tag ``release-1.3``), the last release.
+Its layout is run 032: the ECO stage on run 031's routed database of the
+mended RTL (effde24), signed off at commit 08ba35f. The timing figures
+below are read from its timing models (``views/``), and the sign-off
+figures are run 032's. A layout figure that names run 017 (release 1.0)
+was read on that run's database and holds for release 1.3 where the text
+says so; a figure that names an older run was not read again. Release 1.3
+has the outline, pins and reserved tracks of release 1.0, and the
+abstract LEF opens the band around the east neighbour's first reserved M7
+track (Routing over the slice). Release 1.2 (ee3f7c1, run 026) lays out an
+``update`` with a fault that can clamp a dose high where it should clamp
+low, and its abstract blocks that track; its models and those of release
+1.1 are at their tags.
 
 Outline and pins
 ----------------
@@ -104,14 +103,14 @@ clock-to-output time of any output at a 10 fF load, counted from the pin.
 ======  ======================  ======================  ===================================
 corner  ``core_clk`` insertion  ``stripe_clk`` insert.  latest output
 ======  ======================  ======================  ===================================
-SS      234.8 to 363.9 ps       161.3 to 190.3 ps       562.3 ps (``dose_out_data[28]``)
-TT      181.9 to 290.6 ps       128.2 to 152.7 ps       413.0 ps (``dose_out_data[28]``)
-FF      152.4 to 247.8 ps       108.9 to 131.2 ps       326.7 ps (``dose_out_valid``)
+SS      214.5 to 313.4 ps       159.6 to 191.7 ps       561.8 ps (``dose_out_data[30]``)
+TT      167.4 to 244.1 ps       126.2 to 154.2 ps       408.5 ps (``dose_out_data[30]``)
+FF      140.7 to 204.6 ps       107.4 to 132.8 ps       321.7 ps (``dose_out_valid``)
 ======  ======================  ======================  ===================================
 
-The figures are read from the release 1.2 models (the clock tree path arcs
+The figures are read from the release 1.3 models (the clock tree path arcs
 and the clock-to-output tables at 10 fF). The input hold times in the
-models are large (up to 174.5 ps for ``shot_in_data[124]`` at SS), because the
+models are large (up to 201.2 ps for ``shot_in_data[127]`` at SS), because the
 clock reaches the port registers that much after the pin. Once the chip's
 tree is balanced to the insertion delay, they are ordinary
 register-to-register hold checks.
@@ -146,28 +145,28 @@ Scan
 The slice has eight core chains on ``core_clk`` and two stripe chains on
 ``stripe_clk``, one for each stripe register stage, with a shared
 ``scan_en``. The reset synchronizer's two flops are off the chains, which
-hold all 12,067 scan flops (SDFH) of the slice. The chains below were
-traced on the global-routed database of run 017, from each output port back
-through the SI pins of the scan flops to the input port. In release 1.2 the
-ports stand where they stood, the floorplan check of run 026 counted the
-same chain lengths, and ``make scan-sim`` shifted all ten chains on run
-026's final netlist with the same lengths and inversions.
+hold all 12,069 scan flops (SDFH) of the slice. The chains below are
+those of release 1.3: each port's place is the centre of its pin in run
+032's final DEF, and each chain's length and inversion come from ``make
+scan-sim`` on run 032's final netlist, which shifted all ten chains. The
+ports' places follow from the pin placer on each netlist, so they differ
+from release to release within their edge.
 
 ==========  ============================  ============================  ============  =======  ============
 chain       in (edge, x um)               out (edge, x um)              clock         flops    output
 ==========  ============================  ============================  ============  =======  ============
-core 0      ``scan_in[0]`` N 57.516       ``scan_out[0]`` N 80.748      core_clk      1,444    not inverted
-core 1      ``scan_in[1]`` N 80.556       ``scan_out[1]`` N 142.860     core_clk      1,445    inverted
-core 2      ``scan_in[2]`` N 143.148      ``scan_out[2]`` N 172.428     core_clk      1,444    not inverted
-core 3      ``scan_in[3]`` N 211.596      ``scan_out[3]`` N 263.916     core_clk      1,445    inverted
-core 4      ``scan_in[4]`` S 30.156       ``scan_out[4]`` S 60.684      core_clk      1,444    not inverted
-core 5      ``scan_in[5]`` S 69.420       ``scan_out[5]`` S 79.884      core_clk      1,444    not inverted
-core 6      ``scan_in[6]`` S 110.604      ``scan_out[6]`` S 172.236     core_clk      1,444    not inverted
-core 7      ``scan_in[7]`` S 202.956      ``scan_out[7]`` S 247.596     core_clk      1,445    inverted
+core 0      ``scan_in[0]`` N 58.764       ``scan_out[0]`` N 79.596      core_clk      1,444    not inverted
+core 1      ``scan_in[1]`` N 81.804       ``scan_out[1]`` N 98.796      core_clk      1,445    inverted
+core 2      ``scan_in[2]`` N 143.820      ``scan_out[2]`` N 175.020     core_clk      1,445    inverted
+core 3      ``scan_in[3]`` N 212.076      ``scan_out[3]`` N 233.964     core_clk      1,445    inverted
+core 4      ``scan_in[4]`` S 28.812       ``scan_out[4]`` S 58.380      core_clk      1,444    not inverted
+core 5      ``scan_in[5]`` S 63.180       ``scan_out[5]`` S 105.900     core_clk      1,445    inverted
+core 6      ``scan_in[6]`` S 108.684      ``scan_out[6]`` S 153.708     core_clk      1,444    not inverted
+core 7      ``scan_in[7]`` S 188.556      ``scan_out[7]`` S 240.012     core_clk      1,445    inverted
 stripe 0    ``stripe_scan_in[0]``         ``stripe_scan_out[0]``        stripe_clk    256      not inverted
-            S 3.564                       S 9.420
+            S 3.756                       S 8.364
 stripe 1    ``stripe_scan_in[1]``         ``stripe_scan_out[1]``        stripe_clk    256      not inverted
-            S 300.204                     S 307.980
+            S 300.012                     S 308.076
 ==========  ============================  ============================  ============  =======  ============
 
 No chain has an inverter between its flops, so the inversion follows from
@@ -191,7 +190,9 @@ global-routed databases of releases 1.1 and 1.2 have the same M8 and M9
 shapes: a count of the supply nets' M8 pieces, strap heights and
 full-width pieces and of their M9 boxes by width gave the same figures on
 run 017's and on run 019's, whose global-routed database is byte for byte
-run 023's and whose DEF is run 026's. The cells'
+run 023's and whose DEF is run 026's. Release 1.3's shapes were not
+counted again; its feed points (below) are those of the earlier releases.
+The cells'
 rails run on M1 and M2 along every row. Above them the grid has two
 layers.
 
@@ -228,14 +229,14 @@ on, the wide M9 straps as well.
 The static IR analysis feeds each net where the chip's grid would: bumps on
 a 50 um grid, VDD and VSS offset by half a pitch in x, each over a 16 um
 pad, with every M9 strap of the net under a pad fed at the bump's height
-(168 feed points per supply in runs 017, 023 and 026). Each SRAM is assumed to draw
+(168 feed points per supply in runs 017, 023, 026 and 032). Each SRAM is assumed to draw
 4 mW, which is an estimate. The specification's limit is 3% per rail
 (21 mV at 0.7 V).
 
-The sign-off analysis of run 026, at the workload's power on the routed
-design (69.64 mW, of which 39.19 mW in the macros), reads 1.05% (7.32 mV)
-on VDD and 1.06% (7.44 mV) on VSS (run 023: 7.32 and 7.43 mV; run 017:
-1.05% and 1.06%, 7.45 mV on VSS).
+The sign-off analysis of run 032, at the workload's power on the routed
+design (69.56 mW, of which 39.18 mW in the macros), reads 1.19% (8.33 mV)
+on VDD and 1.14% (7.98 mV) on VSS (release 1.2, run 026: 1.05% and
+1.06%).
 
 That drop is only the slice's share, from the feed points down to the
 cells. The chip's own drop from the bumps down to the feed points comes on
@@ -281,11 +282,11 @@ Views
 
 ``make views`` writes every view from the final database of one run. The
 abstract and the timing models are also committed in ``views/``. At the
-release 1.2 tag they were written from the final database of run 024, and
-the release run rebuilt the same files (``make views-check`` passed 4 of 4
-and sign-off's ``rebuilt`` passed in run 026); at the release 1.1 tag they
-are run 020's and at the release 1.0 tag run 016's. At the head they are
-run 031's, from a layout that misses setup.
+release 1.3 tag they were written from the final database of run 032, and
+the sign-off run found the same files (``make views-check`` passed 4 of 4
+and sign-off's ``rebuilt`` passed); at the release 1.2 tag they are run
+024's, at the release 1.1 tag run 020's and at the release 1.0 tag run
+016's.
 ``make views-check`` (and sign-off) compares the committed files with the
 ones just built.
 
@@ -312,20 +313,22 @@ and a clock-to-output table for each output, each against its own clock,
 and the insertion delay of both clocks. ``scan_en`` and the 59 unread bits
 of ``shot_in_data`` have no arcs, and shift mode has no model.
 write_timing_model sets the SDC's derates aside, so the models carry none
-and the chip must apply its own. Hold inside the slice is +8.1 ps at FF
-after extraction (run 026), so where the chip's hold margins are thin, flat
+and the chip must apply its own. Hold inside the slice is +8.5 ps at FF
+after extraction (run 032), so where the chip's hold margins are thin, flat
 timing with the netlist and SPEF is the reference.
 
 Not signed off
 --------------
 
-Release 1.2 is commit ee3f7c1. It was built by one ``make signoff`` from a
-clean checkout (run 026), which gave SIGNOFF PASS with 29 checks passed.
+Release 1.3's layout is run 032. ``make signoff`` at 08ba35f, on the build
+folder of run 031 with the ECO stage run on it, gave SIGNOFF PASS with 29
+checks passed; no run from an empty build folder was made at that commit.
 The slice is still not signed off as the project's closure asks, because
-its own rule on clock trunk wire below M6 fails with 22.99 um on 115 trunk
-nets (M3 10.63, M4 1.58, M5 10.78 um; release 1.1: 22.59 um, release 1.0:
-61.66 um). The other two rules hold: no pin-dense cell without padding (0
-of 22,293) and no shape on a reserved M7 track (0 of 166,800).
+its own rule on clock trunk wire below M6 fails with 13.57 um on 115 trunk
+nets (M3 7.91, M4 2.54, M5 3.13 um; release 1.2: 22.99 um, release 1.1:
+22.59 um, release 1.0: 61.66 um). The other two rules hold: no pin-dense
+cell without padding (0 of 22,307) and no shape on a reserved M7 track (0
+of 166,710).
 
 ``make rule-report`` writes all three rules of the final layout in one
 report.

@@ -529,7 +529,7 @@ routes every net in one session again. The router reads the design once
 in a session and keeps it, so an obstruction made or removed after a
 session's first route is not seen there (run 028 record). Release 1.0 has
 61.66 um of trunk wire below M6; run 018 had 19.86 um, release 1.1 has
-22.59 um and release 1.2 22.99 um.
+22.59 um, release 1.2 22.99 um and release 1.3 13.57 um.
 
 Power grid
 ~~~~~~~~~~

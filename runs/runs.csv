@@ -30,3 +30,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 029,1c24a98,routing (clean checkout; stopped in the trunks' second repeat round),,,,,,,,"synthesis to clock tree byte for byte run 027's; the trunks' route left 2 nets with one M5 segment of 0.256 um each; both repeat rounds reproduced them under new obstructions: the router reads the design once in a session, so the trunks' route needs a session of its own (e1b7ffb, run 028 record)"
 030,ac82137,routing (not a clean run; from run 029's build; failed),,,,,,,,"the trunks routed alone in a session of their own: 0 markers, 0.51 um of trunk wire below M6 (two M5 track changes of 0.256 um); every other net routed in a second session around them: 39 markers left after its fifth and sixth iterations, and its stubborn-tiles iteration went from 35.5 to 47.0 GB and was ended by the out-of-memory killer; no routed database; two earlier tries with narrower M5 windows stopped in the trunks' route with 14 and 5 markers (record)"
 031,effde24,layout and sign-off (func and shift; SS TT FF; flow stages from an empty build; not released),-44.1,-613.1,9.6,0,0,13441,98240 routed,"mended update (carry-save pair as wide as the residual); synthesis 93387 cells; global route +4.6 ps; extraction after the detailed route -46.6 ps on bin directory read position to bin store write data; incremental repair route failed (DRT-1231, retry kept 3596 markers, check stopped on DRT-1231); full repair routes 0 markers; repairs estimated +8 ps with pin swaps and wire load models on edited nets; SIGNOFF FAIL (27 passed; slack, rebuilt, record); clock trunk 11.43 um; abstract ends its last M7 obstruction at 310.752 um"
+032,08ba35f,ECO and sign-off (func and shift; SS TT FF; run 031's routed database and ECO stage; released as 1.3),14.7,0.0,8.5,0,0,13446,98269 routed,"ECO stage (5683030) split 8 near-critical nets with 86 to 31 loads over 21 to 51 um into groups behind 29 BUFx6f; full route 3604 s, 0 markers; run 031's worst path from -44.1 to +41.8 ps; SIGNOFF PASS (29 passed); hold +8.5 ps at FF; IR 1.19%; clock trunk 13.57 um (own rule still failed)"

@@ -8,63 +8,55 @@ out on a second 128-bit stream. A 256-bit stripe bus passes through it on its
 own clock in exactly two register stages. The target is ASAP7 at 1.06 GHz
 (`core_clk`, 943 ps) and 800 MHz (`stripe_clk`).
 
-![routed layout of release 1.2: drawn from run 026's final database, whose DEF is byte for byte run 024's](runs/layout.png)
+![routed layout of release 1.3: drawn from run 032's final database](runs/layout.png)
 
 ## Status
 
-**Release 1.2 (commit ee3f7c1, tag `release-1.2`, run 026) is the last
-release, and it lays out an RTL with a fault**: its `update` (frozen RTL
-705dac8) sign-extends the two halves of a carry-save pair apart, so a
-target with three or more partners, negative couplings and a deferred
-pair can get a negative residual read as a large positive one, and its
-dose clamps to 65,535 instead of 0 (the testbench's `signed_sum` and
-`signed_windows` cases fail with that `update`). Release 1.2 had SIGNOFF
-PASS from one clean `make signoff`, but was not signed off as closure
-asks, because the own clock-trunk rule was unmet (22.99 um of trunk wire
-below M6).
+**Release 1.3 is the last release (tag `release-1.3`; layout of run 032,
+signed off at commit 08ba35f; the tagged commit adds to it only
+documents, the open items and the run records).** It lays out
+the RTL of effde24, which mends `update` (the carry-save pair is kept as
+wide as the residual, 57 bits, and the residual formed modulo 2^57;
+specification, Update), and its abstract LEF opens the band around the
+east neighbour's first reserved M7 track (1e49221; integration notes,
+Routing over the slice). `make signoff SIGNOFF_FLAGS=--record` at 08ba35f
+gave `SIGNOFF PASS pds_slice: 29 passed; not applicable: frozen, antenna,
+levels, faults, record` (`runs/032_signoff.txt`): setup +14.7 ps at SS,
+hold +8.5 ps at FF, IR drop 1.19%, 0 routing violations.
 
-**The head is not released.** It mends the fault (effde24: the pair is kept
-as wide as the residual, 57 bits, and the residual formed modulo 2^57;
-specification, Update) and the abstract LEF's band around the east
-neighbour's first reserved M7 track (1e49221; integration notes, Routing
-over the slice). Its layout, run 031 (`runs/031_rtl_mend_layout.rst`),
-misses setup at SS: the flow's final report reads -44.1 ps on paths from the
-bin directory's read position into the bin stores' write data, after both
-repair stages had estimated +8 ps. The sign-off command on run 031's layout
-gave `SIGNOFF FAIL pds_slice (not signed off): 27 passed; failed: slack,
-rebuilt, record`: setup func SS -44.1 ps on 32 of 24,950 endpoints (TNS -613
-ps), `rebuilt` because `views/` still held run 027's views when it ran
-(c40b0ab commits run 031's), and `record` because the setup figure moved;
-drc, lvs, routing, IR (1.19% on VDD), hold (+9.6 ps at FF) and the rest
-passed.
+Release 1.3 is **not signed off as closure asks**, because the project's
+own clock-trunk rule is unmet: 13.57 um of trunk wire below M6 on 115
+trunk nets (`signoff/pending`).
 
-Run 031 was `make gds` in a fresh clone of effde24 with an empty build
-folder, then `make signoff` in a fresh clone of 6a0febe on that build
-folder, where make's keys found the flow stages' inputs unchanged. On that
-layout the incremental repair route failed (3,596 markers after a DRT-1231
-retry), so since 6a0febe the repair stages route every signal net again
-(`REPAIR_ROUTE=full`), as releases 1.0 and 1.1 did.
+Run 032 (`runs/032_eco_layout.rst`) made the layout: the flow's stages
+through the second repair stage from an empty build folder at effde24
+(run 031), then the ECO stage (`make eco`), which split 8 near-critical
+nets with 31 to 86 loads behind 29 buffers and routed every signal net
+again (0 markers). The keys of the two repair stages were written again
+by hand, because c40b0ab changed only a comment in
+`flow/pds_slice/repair.tcl` after those stages had run. `make signoff`
+rebuilds every stage from the committed files, about four hours to the
+final database; no run from an empty build folder was made at 08ba35f.
+
+Release 1.2 (ee3f7c1, run 026) lays out 705dac8's `update`, which
+sign-extends the two halves of a carry-save pair apart, so a dose can
+clamp to 65,535 where it should clamp to 0 (the testbench's `signed_sum`
+and `signed_windows` cases fail with that `update`); its abstract blocks
+the east neighbour's first reserved M7 track.
 
 Closed at the head: the RTL fault and its tests (bench, model, cases), the
-abstract's reserved-track band and its test, the six documentation items
-of the interface, specification, integration notes and design review.
-Open:
+abstract's reserved-track band and its test, setup on the layout of the
+mended RTL, and the documentation items of the interface, specification,
+integration notes and design review. Open:
 
-- setup at SS on run 031's layout (-44.1 ps in the flow's report), so no
-  layout of the mended RTL is signed off; release 1.2's layout has the
-  fault;
-- the own clock-trunk rule: 11.43 um below M6 on 115 trunk nets in run
-  031 (M3 6.68, M4 2.29, M5 2.45 um); release 1.2: 22.99 um
-  (`signoff/pending`);
+- the own clock-trunk rule: 13.57 um below M6 on 115 trunk nets in run 032
+  (M3 7.91, M4 2.54, M5 3.13 um; run 031: 11.43 um, release 1.2: 22.99 um);
 - the incremental repair route, which failed on run 031's layout.
 
-The table below holds release 1.2's figures (run 026) unless a row names
-another run; run 031's are in its record. The function rows (lane use,
-mutants, coverage) read the same on effde24's RTL in run 031. `views/`
-holds run 031's abstract and Liberty models, the head's layout, which
-misses setup; release 1.2's are at its tag. CI passed 9 of 9 steps with an
-empty HOME on fresh clones of d1ed6f7 (effde24's RTL and the new tests) and
-of c40b0ab (run 031's views), 1,472 s of steps on c40b0ab beside run 031's
+The table below holds release 1.3's figures (run 032) unless a row names
+another run. `views/` holds run 032's abstract and Liberty models (those of
+releases 1.0 to 1.2 are at their tags). CI passed 9 of 9 steps with an
+empty HOME on a fresh clone of 08ba35f, 1,439 s of steps beside run 032's
 sign-off.
 
 ### RTL
@@ -75,51 +67,51 @@ reason from a report, a review or a failing test. The outline of RTL
 freeze, 312.576 x 142.080 um (44,410.8 um2, aspect 2.2), is a goal of the
 limits (`die_area_um2` at most 44,411). The floorplan derives the die from
 the cell area at 50% starting utilization and never exceeds that outline;
-runs 026 and 031 gave 310.784 x 141.265 um.
+runs 026, 031 and 032 gave 310.784 x 141.265 um.
 
 The planned size is about 100,000 cells, with 1.5 times allowed
 (specification, Sizes).
 
 | target | requirement | measured | run | state |
 |---|---|---|---|---|
-| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 026 | met |
-| cell count | about 100,000 (ceiling 1.5 times) | 93,327 after synthesis, 99,611 placed | 026 | met |
+| outline | die area at most 44,411 um2, aspect 2.2 | 43,902.9 um2, 310.784 x 141.265 um | 032 | met |
+| cell count | about 100,000 (ceiling 1.5 times) | 93,377 after synthesis, 99,360 placed | 032 | met |
 | SRAM macros | 3 to 5 lanes accepted | 10 (4 stores, 3 lanes x 2 tables) | 001 | met |
-| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 026 | met |
-| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 026 | met |
+| lane use, workload | at least 90% | 96.8% (bench run test=workload) | 032 | met |
+| bit exactness against the model | every case | bench, gatesim (RTL, synthesized and final netlists) pass | 032 | met |
 | dose update latency | at most 8 cycles | 7 cycles (`UPDATE_WRITE_DELAY`), asserted at every write by `dose_latency` in `update`; the bench runs on the RTL pass with it | 014 | met |
 | stripe pass-through latency | exactly two stripe_clk cycles | every word on `stripe_out_data` two edges after it was sampled (bench run test=stripe) | 014 | met |
-| mutants | as locked | 90% overall, 95% in control logic | 026 | met |
-| line and branch coverage | 90% | 100% and 100% | 026 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +16.9 / +156.9 / +230.8 ps | 026 | met |
-| setup, shift, SS | slack >= 0 | +412.6 ps | 026 | met |
-| hold, both modes, SS / TT / FF | slack >= 0 | +26.0 / +17.0 / +8.1 ps | 026 | met |
-| port-register skew | 5% of the period or 30 ps | 9.3 ps | 026 | met |
-| clock-pin slew | at most 60 ps at TT | 32.6 ps | 026 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 026 | met |
-| port buffers | a buffer at each switching port | electrical passed | 026 | met |
-| static IR drop | 3% per rail | 1.06% (7.44 mV) at 69.64 mW | 026 | met |
-| routing | no marker | routing passed, 0 markers | 026 | met |
-| DRC | no class beyond a stock block | drc passed on 96 of the die's 480 windows that the deck drew; 55,594 markers in 20 rules that stock blocks break too are not judged | 026 | met |
-| LVS | clean | lvs passed (fakeram as black boxes) | 026 | met |
-| RTL compare of the final netlist | every register | rtl passed; 28 of 37,449 compare points rest on random cycles | 026 | met |
-| supply pins on their nets | every pin | grid passed | 026 | met |
-| SLVT share | at most 28% of instances | 0.3% (254 of 98,520, routed) | 026 | met |
-| starting utilization | 50% with padding | 49.88% (floorplan check) | 026 | met |
-| clock trunk wire below M6 | zero | 22.99 um on 115 trunk nets | 026 | open |
-| unpadded pin-dense cells | zero | 0 of 22,293 in the routed layout | 026 | met |
-| shapes on reserved M7 tracks | zero | 0 of 166,800 M7 shapes, routed | 026 | met |
-| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 026 | met |
-| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 026 | met |
+| mutants | as locked | 90% overall, 95% in control logic | 032 | met |
+| line and branch coverage | 90% | 100% and 100% | 032 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +14.7 / +180.0 / +237.9 ps | 032 | met |
+| setup, shift, SS | slack >= 0 | +414.9 ps | 032 | met |
+| hold, both modes, SS / TT / FF | slack >= 0 | +31.7 / +22.8 / +8.5 ps | 032 | met |
+| port-register skew | 5% of the period or 30 ps | 36.2 ps on core_clk at SS (at most 47.2), 8.5 ps on stripe_clk | 032 | met |
+| clock-pin slew | at most 60 ps at TT | 28.7 ps | 032 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passed | 032 | met |
+| port buffers | a buffer at each switching port | electrical passed | 032 | met |
+| static IR drop | 3% per rail | 1.19% (8.33 mV) on VDD, 1.14% (7.98 mV) on VSS, at 69.56 mW | 032 | met |
+| routing | no marker | routing passed, 0 markers | 032 | met |
+| DRC | no class beyond a stock block | drc passed on 96 of the die's 480 windows that the deck drew; 54,670 markers in 19 rules that stock blocks break too are not judged | 032 | met |
+| LVS | clean | lvs passed (fakeram as black boxes) | 032 | met |
+| RTL compare of the final netlist | every register | rtl passed; 28 of 37,455 compare points rest on random cycles | 032 | met |
+| supply pins on their nets | every pin | grid passed | 032 | met |
+| SLVT share | at most 28% of instances | 0.3% (297 of 98,269, routed) | 032 | met |
+| starting utilization | 50% with padding | 49.90% (floorplan check) | 032 | met |
+| clock trunk wire below M6 | zero | 13.57 um on 115 trunk nets | 032 | open |
+| unpadded pin-dense cells | zero | 0 of 22,307 in the routed layout | 032 | met |
+| shapes on reserved M7 tracks | zero | 0 of 166,710 M7 shapes, routed | 032 | met |
+| four-state reset simulation | no unknown control output | pass (`make fourstate`) | 032 | met |
+| scan shift through every chain | every chain flushes | 10 of 10 chains on the final netlist (`make scan-sim`) | 032 | met |
 
-Power in the workload is 69.64 mW, 39.19 mW of it in the macros (run 026).
+Power in the workload is 69.56 mW, 39.18 mW of it in the macros (run 032).
 Macro timing, power and IR drop rest on the fakeram typical-only views and
 the assumed 4 mW per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
-- Clock trunks: 11.43 um of trunk wire below M6 on 115 trunk
-  nets in run 031 (M3 6.68, M4 2.29, M5 2.45 um). The kinds that the records of runs 018
+- Clock trunks: 13.57 um of trunk wire below M6 on 115 trunk
+  nets in run 032 (M3 7.91, M4 2.54, M5 3.13 um; run 031: 11.43 um). The kinds that the records of runs 018
   and 028 read are M3 between clock buffers placed within about 2 um of
   each other, which the detailed router lays outside the trunks' clipped
   guides, M5 where the router leaves M7 over the west store, and short M5
@@ -152,8 +144,17 @@ the assumed 4 mW per macro, so they are estimates.
   repair caps each driver's wire at 120 um, and a second repair stage
   repairs on the new route's extraction; when it repairs, it routes again
   (in run 031 it found 59 setup endpoints and routed every net again), and nothing judges that third route's parasitics before
-  sign-off. The repair sees the new nets through wire load models only
-  (EST-0027), so it keeps margins (10% slew and capacitance, 8 ps setup).
+  the ECO stage. The repair sees the new nets through wire load models only
+  (EST-0027), so it keeps margins (10% slew and capacitance, 8 ps setup);
+  in run 031 both repair stages estimated +8 ps and their routes read -50.1
+  and -44.1 ps, and neither split the high-fanout nets on the failing
+  paths.
+- The ECO stage (`make eco`) splits nets by their loads' places alone and
+  judges nothing after its own route: the final stage's extraction and
+  sign-off do. Its route is a full route of every signal net (3,604 s in
+  run 032), so it can move other paths and the clock trunks (13.57 um in
+  run 032 against 11.43 um before it). When no net qualifies it passes the
+  database on unchanged; that branch has not run.
 - Synthesis names each register after the lexically smallest name of its
   output net, which may be a net of another unit or of the top level
   (`port_rst_n` for the reset synchronizer's second stage). Settings that
@@ -166,15 +167,17 @@ the assumed 4 mW per macro, so they are estimates.
 - Synthesis maps each unit on its own, so a constant that one unit passes
   another stays a tie net into mapped gates; placement adds about 1,100
   tie cells for them (1,078 TIELO and 13 TIEHI in run 017).
-- No ECO stage exists: `make eco` stopped in its port-buffer step on run
-  014's routed database (RSZ-3017), and its successor of run 020 on broken
-  wires; no ECO result exists, and release 1.3 is a new run.
-- Hold at FF is +9.6 ps after extraction (run 031).
+- Earlier ECO stages were given up: one stopped in its port-buffer step on
+  run 014's routed database (RSZ-3017), its successor of run 020 on broken
+  wires. The present stage (5683030) extracts, edits and writes the
+  database with every signal wire removed, as the full repair route does.
+- Hold at FF is +8.5 ps after extraction (run 032).
 - Placement and clock tree repeated byte for byte whenever they were
   compared without `optimize_mirroring` (runs 027 to 030); the
   global-route database's bytes differ from run to run while its DEF,
   guides, access points and reports are the same (run 027). Whether the
-  full repair route repeats was not compared in run 031.
+  full repair route and the ECO route repeat was not compared (runs 031
+  and 032).
 - The placement IR estimate (`make place-ir`) read 4.65% on each rail on
   run 017's placement, against the 3% limit, because the timer's default
   activity draws 146 mW, about twice the workload. The flow does not stop
@@ -224,7 +227,7 @@ the assumed 4 mW per macro, so they are estimates.
 | `scripts/checks/` | the project's own physical checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs, run records, layout pictures |
-| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 031's final database, the head's layout, which misses setup; those of releases 1.0 to 1.2 are at their tags) |
+| `views/` | committed abstract LEF and Liberty at SS, TT and FF (generated by `make views` from run 032's final database, release 1.3; those of releases 1.0 to 1.2 are at their tags) |
 
 ## Tools
 
