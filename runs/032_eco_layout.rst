@@ -17,10 +17,14 @@ hash ``flow/pds_slice/repair.tcl``: c40b0ab had changed that file's header
 comment (which route is the default) and nothing else. Both keys were
 written again by hand with the new hash over run 031's databases, so that
 the two full repair routes (about 48 minutes each) were not run again for
-a comment. A first ``make eco`` before that started the repair stage again
-and was stopped; its folders were copied back from run 031's build.
+a comment. Three earlier starts, before both keys were written (a make of the
+stage keys, then ``make eco`` twice), began the repair stages again and
+were stopped; the two stages' folders were copied back from run 031's
+build.
 
-Then, at 5683030: ``make eco`` (the ECO session and its route), ``make
+The ECO session ran once by hand first; its log printed each net's slack
+in seconds (as -0.0 ps), and after that line was mended it ran again
+through make with the same edits. Then, at 5683030: ``make eco`` (the ECO session and its route), ``make
 final gds views``, ``make views-update`` and commit 08ba35f, and ``make
 signoff SIGNOFF_FLAGS=--record`` at 08ba35f on the same build folder, where
 make found every stage current (views-check passed 4 of 4 without
