@@ -56,8 +56,8 @@ integration notes and design review. Open:
 The table below holds release 1.3's figures (run 032) unless a row names
 another run. `views/` holds run 032's abstract and Liberty models (those of
 releases 1.0 to 1.2 are at their tags). CI passed 9 of 9 steps with an
-empty HOME on a fresh clone of 08ba35f, 1,439 s of steps beside run 032's
-sign-off.
+empty HOME on fresh clones of 08ba35f (1,439 s of steps, beside run 032's
+sign-off) and of 6a6f662 (release 1.3's documents).
 
 ### RTL
 
