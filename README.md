@@ -183,7 +183,7 @@ the assumed 4 mW per macro, so they are estimates.
   activity draws 146 mW, about twice the workload. The flow does not stop
   on it; `make place-ir` is not part of `make signoff`.
 - CI runs the flow through placement only, so it does not exercise the
-  clock-tree stage, the repair stages or their routes.
+  clock-tree stage, the repair stages, the ECO stage or their routes.
 - Surviving mutants (27 of 30 caught, 19 of 20 in control logic, on effde24's RTL): the clock-gate force of lane 1, the
   in-flight valid clear of the hazard unit and a constant address bit of
   gather's head read change nothing at the ports for any legal input.
